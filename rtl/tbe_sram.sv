@@ -1,0 +1,23 @@
+// ------------------------------------------------------------------
+// tbe_sram.sv    staging SRAM wrapper, 256 x 128
+// ------------------------------------------------------------------
+
+module tbe_sram (
+  input  logic         clk,
+  input  logic         chip_select,
+  input  logic         write_enable,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  fakeram_256x128 u_ram (
+    .clk     (clk),
+    .ce_in   (chip_select),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
