@@ -1,0 +1,611 @@
+.. ------------------------------------------------------------------
+.. specification.rst    datasheet of the table-update broadcast engine
+.. ------------------------------------------------------------------
+
+=================
+TBE specification
+=================
+
+1. Design overview
+==================
+
+TBE is the table-update broadcast engine of an eight-pipe switch ASIC. It
+takes table-update records from the control-plane DMA, stages them in eight
+lanes, one for each packet pipe, and writes every record twice into its pipe's
+table port: into the shadow copy before the record's epoch commits, and into
+the retired copy after the pipe has drained. Once every pipe holds an epoch's
+shadow writes, the commit controller injects an epoch marker into all eight
+pipes in the same cycle, so that no packet ever sees a mix of old and new
+tables.
+
+The block also carries the traffic manager's 544-bit cell bus west to east
+through two flop stages, and one node of the 32-bit configuration ring. It is
+one flat level (top module ``tbe``) in ASAP7, about 50,000 instances with eight
+``fakeram_256x128`` SRAMs, clocked at 1.0625 GHz.
+
+The ports, the link protocol as seen at the pins, the ring frame, the register
+map, error reporting and the outcome of each reset are specified in TBE ports
+and registers. This document gives the structure behind them, the reasons for
+the rules, and the floorplan, clocking and budgets.
+
+2. Units and pipeline
+=====================
+
+2.1 Units
+---------
+
+The RTL has the units below, one module per file. Instance counts are first
+estimates after synthesis.
+
+=====================  =====================  ===========  ===================================================
+Unit                   Module                 Instances    Contents
+=====================  =====================  ===========  ===================================================
+Write ingress          ``tbe_ingress``        3,000        skid buffer, SEC-DED encoder, record register, slot
+                                                           phase, broadcast register of each lane
+Staging lane (x8)      ``tbe_lane``           3,600 each   SRAM port scheduler, write and read pointers, read
+                                                           register, SEC-DED decoder, read-ahead buffer
+Write link (x8)        ``tbe_link_tx``        in the lane  credit counter, link output register, acknowledgement
+                                                           count
+Epoch tracker (x8)     ``tbe_epoch_tracker``  700 each     per epoch slot: start pointer, record count, retired
+                                                           count, closed, shadow-done, drained, valid
+Commit controller      ``tbe_commit``         500          AND of the eight shadow-done flags, eight marker
+                                                           registers
+Cell bus               ``tbe_bus_pipe``       1,100        two stages of 544 flip-flops, no enable, reset or logic
+Ring node              ``tbe_ring_node``      2,000        framing, ring-domain registers, crossings to the pipe
+                                                           clock
+Wrappers               ``tbe_sram``,                       SRAM, ICG cell, two-flop synchronizer, reset
+                       ``tbe_clock_gate``,                 synchronizer
+                       ``tbe_sync``,
+                       ``tbe_reset_sync``
+=====================  =====================  ===========  ===================================================
+
+The tracker count is for ``OUTSTANDING_EPOCHS`` = 8 and grows in proportion to
+it. An epoch slot is allocated in all eight trackers by the epoch's first
+record.
+
+2.2 Slot schedule
+-----------------
+
+Each record costs three accesses in every lane that it masks: one write from
+the ingress and two reads, one for the shadow write and one for the retired
+write. The SRAM has a single port, so the ingress and all eight lanes follow one
+global schedule of three slots (write, read, read), kept by a slot counter in
+the ingress that restarts with the pipe-domain reset. This schedule is the
+origin of the rate of one record every three cycles.
+
+The write slot belongs to the ingress alone. A lane outside the record's mask
+leaves it idle, and no lane uses it for a read, so the schedule and the rate
+formula of section 3.4 are the same in every lane. In each read slot a lane
+reads the next record in link order into its read-ahead buffer of
+``READ_AHEAD`` decoded records. A read slot that finds the buffer full, or
+nothing to read, is lost.
+
+2.3 Record pipeline
+-------------------
+
+The path of one record is shown below, counted in ``clk_pipe`` edges from the
+ingress transfer at edge t and from a read slot at edge r.
+
+==========  ==============================================================  ===============
+Edge        Action                                                          Place
+==========  ==============================================================  ===============
+t           transfer taken into the ingress register (accept cycle)         west strip
+t + 1       record encoded to 128 bits and held in the record register      west strip
+t + 2       broadcast register of each masked lane loaded                   beside the SRAM
+t + 3       write slot: every masked lane writes the word, and an           lane
+            end-of-epoch record sets the closed bit in all eight trackers
+r           read slot: the SRAM samples address and chip select             lane
+r + 1       read register takes the SRAM output                             lane
+r + 2       corrected record enters the read-ahead buffer                   lane
+r + 3       earliest load of the link output register                       lane edge
+==========  ==============================================================  ===============
+
+The record register to broadcast register stage is a full cycle of wire
+(section 11.1), because the same word goes to SRAMs on both long edges.
+
+3. Update protocol
+==================
+
+3.1 Two copies
+--------------
+
+Every pipe keeps two copies of its tables. Epoch N is written into the copy
+that packets do not use (shadow writes). Marker N makes that copy active for
+every packet behind it. When the pipe reports marker N at egress, no packet
+uses the old copy any more, and the engine writes epoch N's records into it
+(retired writes). The old copy then equals the active one and becomes the
+shadow copy of epoch N+1.
+
+3.2 Rules
+---------
+
+The rules of the protocol and the reason for each are listed below. Their
+outcome at the ports is specified in TBE ports and registers, sections 3.2 and
+4.
+
+====  =========================================  =================================================
+No.   Rule                                       Reason
+====  =========================================  =================================================
+1     On each link the order is S(N), R(N),      R(N) and S(N+1) write the same copy, and the
+      S(N+1), R(N+1).                            later value must win.
+2     No write after S(N) leaves before the      The old copy is in use until that report, and it
+      pipe's egress report for marker N, even    becomes the shadow copy of N+1 only then.
+      when the pipe has no records in epoch N.
+3     Epoch N commits only when every pipe has   A pipe with no records in epoch N still needs
+      acknowledged S(N) and R(N-1), has          R(N-1) in place before it switches copies.
+      reported marker N-1, and the epoch is
+      closed.
+4     An end-of-epoch record closes its epoch    A record that writes no lane must still close
+      even with an empty mask, by setting the    the epoch, or the commit waits for ever.
+      closed bit in all eight trackers in its
+      write slot.
+5     Commits are in epoch order, with one       The marker carries only the new version bit.
+      marker outstanding on each pipe.
+6     A record is freed only when its retired    It may have to be read again until then.
+      write is acknowledged.
+7     An epoch holds at most 256 records for     Its records stay staged until R(N), and the lane
+      one pipe.                                  holds 256 (section 6.4).
+====  =========================================  =================================================
+
+3.3 Link credits
+----------------
+
+Each write link follows the credit return between router stages in
+"High-speed VLSI router architecture with intelligent buffering for NoC
+efficiency" (section IV.C, and the credit counter of section V). The counter
+starts at ``LINK_CREDITS``, the depth of the pipe's table-port buffer, and one
+credit is spent on each write. The pipe returns credits in write order, so each
+credit is also the acknowledgement of the oldest unacknowledged write. The
+counter never exceeds ``LINK_CREDITS``, and a credit with no write outstanding
+is dropped and counted (TBE ports and registers, section 4.1).
+
+3.4 Throughput
+--------------
+
+Each link is idle for part of every epoch, between the last write of S(N) and
+the first write of R(N). The distance G from the one to the other, in cycles, is
+G = 6 + a + D, where a is the pipe's latency from a write to its credit and D
+its latency from a marker to its egress report. The engine's own 6 cycles are
+the commit latency of 4 (section 4), one cycle to register the egress report at
+the port, and one to load the first retired write into the link output
+register. An epoch of n records for each pipe therefore keeps the link busy for
+2n + G - 1 cycles.
+
+The SRAM has no spare slot at full rate, so a read slot lost during the gap is
+never recovered, and each lost read costs 1.5 cycles of schedule later. About
+2(G + 1)/3 read slots fall in the gap, so the read-ahead buffer must hold that
+many records to lose none. With ``READ_AHEAD`` = 8 this covers G up to 11, that
+is a + D up to 5. The long-run rate, in records per cycle, is
+
+   n / max(3n + 1.5 x max(0, 2(G + 1)/3 - READ_AHEAD), 2n + G - 1)
+
+with n and G taken for the slowest pipe. Staging absorbs bursts above this
+rate. Full rate needs 3n of at least 2n + G - 1, that is n of at least G - 1,
+and no larger buffer changes that, because the bound comes from the two-write
+protocol itself.
+
+The throughput target is read as the engine's own rate when the pipes hold
+nothing back. Every pipe then returns each credit in the cycle after the write
+(a = 1) and reports each marker in the cycle after it arrives (D = 1), so G is
+8, the buffer needs 2 x 9 / 3 = 6 records, and full rate needs epochs of at
+least 7 records. The workload run measures this case with epochs of 32
+full-broadcast records and prints it as FIGURE ``cycles_per_record``. The
+predictions for it and for short epochs are listed below.
+
+======  =====================  =====================  =====================
+n       SRAM, 3n               link, 2n + G - 1       cycles per record
+======  =====================  =====================  =====================
+1       3                      9                      9.0
+2       6                      11                     5.5
+4       12                     15                     3.75
+7       21                     21                     3.0
+32      96                     71                     3.0
+======  =====================  =====================  =====================
+
+A slow drain lengthens the gap. The predictions for epochs of 32 records with
+a = 1 are listed below. The short-epoch and slow-drain runs print their own
+figures against these.
+
+====  ====  =============  ==============  =====================  ==========  ==========
+D     G     read slots in  lost reads,     SRAM, 3n + 1.5 x lost  link        cycles per
+            gap            less 8                                             record
+====  ====  =============  ==============  =====================  ==========  ==========
+1     8     6.0            0               96                     71          3.0
+10    17    12.0           4.0             102                    80          3.19
+30    37    25.3           17.3            122                    100         3.81
+====  ====  =============  ==============  =====================  ==========  ==========
+
+4. Commit latency
+=================
+
+The commit path has a fixed number of stages, shown below for the credit that
+acknowledges the last shadow write, which is at ``pipeN_credit`` in cycle
+k - 1.
+
+======  ==================================================================
+Edge    Action
+======  ==================================================================
+k       credit registered at the port
+k + 1   lane acknowledgement count updated
+k + 2   shadow-done flag of the pipe registered
+k + 3   commit controller ANDs the eight flags and loads all eight marker
+        registers
+k + 4   every pipe samples its marker
+======  ==================================================================
+
+An egress report enters at the same stage as a credit. The closed bit of an
+end-of-epoch record is set at its write edge, in the same stage as the
+acknowledgement count, so it is never the slower path. The commit therefore follows the last of the three
+events within the latency, with the reference points and the limit given in TBE
+ports and registers, section 4.4. The margin against the limit is one cycle. No
+stage may be added to the flag or decision path, because the pipes' version
+logic fixes the same marker latency for every pipe and no pipe can take an extra
+stage. Every bench run prints its worst case as FIGURE
+``commit_latency_cycles``.
+
+The single-cycle decision at edge k + 3 is the longest wire path of the design.
+The flags come from both long edges and the markers return to both, so the
+commit controller sits in a region of its own near the middle (section 10.1).
+
+5. Memories
+===========
+
+Each lane has one ``fakeram_256x128`` of the kit: 256 words of 128 bits, one
+read-write port, 16.72 x 84.00 um, with obstructions on M1 to M4. Its pins are
+on M4 along one long edge. Read data takes the first 37 um of that edge, write
+data the next 37 um, and address, write enable, chip select and clock the last
+6 um. The SRAM sits behind ``tbe_sram``, which holds the chip select, write
+enable and address selection of the slot schedule.
+
+The kit's Liberty view is typical only, with a clock to output of 218 ps and
+setup and hold of 50 ps. Sign-off derates it by 10%, to 240 ps and 55 ps, at
+the slow and fast corners, and every figure that rests on it is marked as an
+estimate. The kit's simulation model ORs written data into the old word, so the
+project keeps its own model, in which a write replaces the word, and names it
+under the macro's entry in the sign-off configuration.
+
+6. SEC-DED and error handling
+=============================
+
+6.1 Code
+--------
+
+The 120 bits of a record other than its mask are encoded with a Hamming code of
+7 check bits and an overall parity bit, exactly one 128-bit SRAM word. The bit
+layout is given in TBE ports and registers, section 3.1, because error injection
+names its bits. The encoder sits in the ingress before the record register. Each
+lane has one decoder between its read register and its read-ahead buffer, so
+that both the shadow and the retired read are checked.
+
+6.2 Single errors and injection
+-------------------------------
+
+A single-bit error is corrected on every read and counted once for each read.
+The count is kept in the pipe domain and read over the ring as a snapshot
+(section 7.4), because a stuck bit is corrected several times in each ring
+cycle.
+
+Error injection is a pipe-domain register written over the ring. It inverts one
+bit, or two, either in the next word written to the chosen lane or in the next
+retired read of that lane, so that correction and detection can be tested from
+the ports on both reads. A single-bit error injected on the write is corrected,
+and counted, on the shadow read and again on the retired read.
+
+6.3 Uncorrectable errors
+------------------------
+
+A word with two bit errors is never sent. Sending it would corrupt the copy that
+it writes, dropping it would leave a credit that never returns and hang every
+later commit, and counting it as done would leave the two copies different. The
+lane that read the word therefore stops at it, its ``ERROR`` bit is set, and no
+later marker is injected on any pipe. Only a pipe-domain reset clears this,
+after which software reloads both table copies. The register fields are given
+in TBE ports and registers, section 7.
+
+6.4 Full lane and the over-long epoch
+-------------------------------------
+
+A lane holds 256 records. A lane that is full of records of closed epochs frees
+space as their retired writes are acknowledged, so the ingress waits and no
+error is flagged. A lane that holds 256 records of the still-open epoch can
+free nothing, because R(N) waits for the commit, the commit waits for the
+end-of-epoch record, and that record cannot pass the one that is waiting. The
+lane's ``ERROR`` bit is therefore set only when the waiting record masks a lane
+that holds 256 records of the open epoch. A legal epoch of 256 records for one
+pipe, closed by an end-of-epoch record with an empty mask, sets nothing. The
+recovery from an over-long epoch is a pipe-domain reset and a reload of both
+table copies.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks and modes
+--------------------
+
+The clocks and modes are listed below. The two clocks are asynchronous to each
+other.
+
+==============  =============  =================================  =============================
+Clock or mode   Port           Period                             Use
+==============  =============  =================================  =============================
+``clk_pipe``    ``clk_pipe``   941 ps in func, 10 ns in shift     everything but the ring node
+``clk_ring``    ``clk_ring``   4 ns in func, 10 ns in shift       ring node and chain 15
+``func``                                                          ``scan_en`` = 0 by case analysis
+``shift``                                                         ``scan_en`` = 1 by case analysis
+==============  =============  =================================  =============================
+
+7.2 Resets of one domain
+------------------------
+
+Each domain has its own active-low reset port, taken through a two-flop
+synchronizer of that domain on both edges. Every flip-flop has a synchronous
+reset, because no ASAP7 scan flip-flop has an asynchronous one, and every clock
+gate's enable includes its domain's synchronized reset, so that gated registers
+take the reset too. The minimum pulse and the outcome of each reset are given in
+TBE ports and registers, section 8.1.
+
+A pipe-domain reset drops every staged record and epoch and restarts each link
+at full credit and version 0. Writes and markers still in flight at a pipe
+would return credits and egress reports that the engine no longer expects, so
+the pipes' table ports and version logic must take the same reset (TBE
+integration notes, section 2). A stray credit or report is still dropped and
+counted, and never taken as an acknowledgement. A ring-domain reset clears the
+ring node and leaves the pipe domain running. The cell bus stages have no reset
+and pass data through both.
+
+7.3 Reset-pending handshake
+---------------------------
+
+The shortest legal pipe-domain reset lasts three pipe cycles (2.8 ns), which is
+shorter than one ring cycle, so the ring domain could miss it if it sampled the
+reset alone. A pipe-domain reset therefore sets a reset-pending flag in the pipe
+domain. The flag stays set after the reset ends, until the ring domain has seen
+it through its synchronizer and returned an acknowledge level, and the pipe
+side of every crossing stays idle until then. The ring side, on seeing the flag,
+answers any pipe-register access in flight with the lost bit and holds a new
+one inside the node until the flag clears. An access cut short is therefore
+never done twice.
+
+A ring-domain reset lasts at least three ring cycles (12 ns, about 13 pipe
+cycles), so the pipe domain sees it through a plain two-flop synchronizer and
+needs no such flag.
+
+7.4 Crossings and status snapshots
+----------------------------------
+
+Every crossing between the domains carries a request level and an acknowledge
+level through ``tbe_sync``, with the data held steady and qualified by them.
+Each domain's reset state is synchronized into the other, and a receiver never
+takes an edge that a reset caused: a request that falls because its sender was
+reset is not a new request, and a request that stays high across the
+receiver's own reset is not taken again. Each crossing is bounded in the
+constraints by one pipe-clock period.
+
+Status counts are kept in the pipe domain. A ring read of one of them takes a
+snapshot in one ``clk_pipe`` cycle when the request arrives and holds it for the
+acknowledge, so a count that changes during the access is never read half old
+and half new.
+
+8. Configuration ring
+=====================
+
+The node passes every word that it does not take, and answers each request
+addressed to it with one reply frame. The frame, node behaviour, access times and registers are given in TBE ports
+and registers, sections 6 and 7.
+
+The ring has no flow control, so the node cannot stop its input, and a reply
+from a pipe-domain register takes several ring cycles to come back through the
+crossing. Were a second request, or a passing word, to arrive while the node
+sends its reply, one of them would have nowhere to go. The ring master therefore
+keeps at most one request on the ring, and sends the next only after the reply,
+or its own request returned unanswered, has reached it. Under this rule no other
+word is on the ring while the node holds a request, so its reply always finds
+the output free. When the rule is
+broken, each word that cannot be carried is dropped and counted in
+``RING_STATUS`` (TBE ports and registers, section 6.3), so the master can see
+that it happened.
+
+9. Scan and clock gating
+========================
+
+Full scan uses 16 chains: chains 0 to 14 on ``clk_pipe`` and chain 15 on
+``clk_ring``, so that no chain mixes clocks and no lock-up latch is needed. The
+chains are stitched by location after the first global placement, with their
+ports on the east edge. At the area estimate each pipe-clock chain holds about
+1,000 flip-flops. ``scan_en`` reaches every scan flip-flop and clock gate
+through a buffer tree.
+
+Clock gating uses ``tbe_clock_gate`` around the kit's ``ICGx*`` cells, on every
+register group with a common enable. The gate's test enable is ``scan_en``, and
+every gate's enable includes its domain's synchronized reset (section 7.2).
+
+10. Floorplan and clocking
+==========================
+
+10.1 Outline and regions
+------------------------
+
+The core is a rectangle of 1.5:1 with its long side west to east, sized for
+50% utilization by standard cells and SRAMs together. The first estimate is
+242 x 161 um (section 11.2), and the outline is fixed at RTL freeze from the
+synthesized netlist. The regions are listed below from west to east.
+
+=============  =======  =================================================================
+Region         Width    Contents
+=============  =======  =================================================================
+West strip     25 um    ingress and encoder, record register, bus stage 1, ring node, reset
+                        synchronizers
+Lane field     200 um   eight SRAMs with their lane strips, and the commit controller in a
+                        region between lanes 1 and 2 just north of the interleave band
+East strip     17 um    bus stage 2, ring output register, scan ports
+=============  =======  =================================================================
+
+10.2 SRAM rows
+--------------
+
+The SRAMs stand upright against the long edges, next to the pipes that they
+serve. Lanes 0 to 3 form a row along the north edge and lanes 4 to 7 a row
+along the south edge, both flush with the core edge so that no short row beside
+a macro loses its tap cells. Each lane's logic is a strip 25 um wide on the pin
+side (west) of its SRAM, with its link and marker registers at the core edge.
+A lane is therefore 25 + 16.72 = 41.7 um wide, and the lane pitch is 44.5 um,
+which leaves a 2.8 um gap to the next lane.
+
+The north row is mirrored (MX), so that its read-data pins face the north ports
+and its write-data pins face the centre. The south row is unmirrored for the
+same reason. Two rows of 84 um SRAMs overlap by 2 x 84 - 161 = 7 um in a core
+161 um high, so the south row is offset 22 um east and each south SRAM stands in
+the gap between two north SRAMs, with about 5.3 um to the west and 5.8 um to
+the east. No logic fits in this interleave band. The first placements, in core
+coordinates, are listed below.
+
+=======  =====  ===========  ==========================  ==============
+Lanes    Row    Orientation  SRAM x, lane i              SRAM y
+=======  =====  ===========  ==========================  ==============
+0 to 3   north  MX           50 + 44.5 i um              77 um
+4 to 7   south  R0           72 + 44.5 (i - 4) um        0 um
+=======  =====  ===========  ==========================  ==============
+
+Lane 7's SRAM then ends at x = 222.2 um, inside the lane field, which ends at
+225 um.
+
+10.3 Routing bands and layers
+-----------------------------
+
+Signals use M1 to M7, and M8 and M9 carry power only. One SRAM row or the other
+stands at every height of the lane field, so every west-to-east wire crosses a
+macro, and M6 is the only horizontal layer across it. The cell bus runs
+straight on M6 from its west pins to the same heights on the east edge, with
+buffers only in the gaps between lanes, in a band about 40 um high across the
+middle of the core (section 11.3). The broadcast trunk crosses on M6 in a band
+just north of the bus band. The broadcast taps and the commit wires run north
+and south on M5 and M7.
+
+10.4 Pins
+---------
+
+Pipes 0 to 3 are on the north edge and pipes 4 to 7 on the south edge, in lane
+order, with each pipe's pins above or below its own lane strip. On the west
+edge the ring input is at the north end, the ingress just above the centre, and
+the bus in the middle band that it keeps across the core. The bus output, ring
+output and scan ports are on the east edge. The pin counts and budgets of each
+side are given in TBE integration notes, section 4.
+
+10.5 Power grid
+---------------
+
+The power grid is a mesh of M8 and M9 straps, joined to the M1 and M2 rails
+through the fewest intermediate straps on M5 to M7 that the IR limit allows, so
+that the bus keeps its M6 tracks. Each SRAM gets M5 straps at least 0.5 um wide
+over its M4 supply pins, tied up to M8. The part of an SRAM under the bus band
+is fed along those M5 straps from outside the band. The block's supply pins are
+its M9 straps.
+
+10.6 Clock trees
+----------------
+
+Each clock enters at the west edge and has its own tree. The ``clk_pipe`` tree
+has one branch for each lane, and within each lane the SRAM clock pin is taken
+from the branch about 50 ps ahead of the lane registers. This useful skew
+covers most of the SRAM input hold and gives the read path the same time
+(section 11.1). The ``clk_ring`` tree serves the ring node in the west strip,
+the ring output register in the east strip and chain 15.
+
+11. Derived budgets
+===================
+
+11.1 Timing
+-----------
+
+The setup budgets at the slow corner follow from the 941 ps period, the 28 ps
+setup uncertainty and the port delays. Hold at the fast corner uses the 8 ps
+hold uncertainty. OCV of 5% comes on top of every figure. The budgets are
+listed below.
+
+======================================  =============================  ========  =====================================
+Path                                    Arithmetic                     Budget    Note
+======================================  =============================  ========  =====================================
+Register to register                    941 - 28                       913 ps    about 20 gate levels at SS, 0.63 V
+Pipe port to or from its register       941 - 380 - 28                 533 ps    register at the edge
+Ingress port to or from its register    941 - 520 - 28                 393 ps    so ``wr_ready`` is registered
+Bus port to or from its stage           941 - 470 - 28                 443 ps
+Bus stage 1 to stage 2                  941 - 28                       913 ps    about 220 um of wire
+Record register to broadcast register   941 - 28                       913 ps    up to about 240 um of wire (lane 7)
+Shadow-done flags to marker registers   941 - 28                       913 ps    about 600 ps estimated with the
+                                                                                 commit region placed
+SRAM output to read register            941 - 28 - 240 + 50            723 ps    clock to output 218 ps plus 10%,
+                                                                                 SRAM clock 50 ps early
+Register to SRAM input                  941 - 28 - 55 - 50             808 ps    setup 50 ps plus 10%
+SRAM input hold, FF                     55 + 8 - 50                    13 ps     instead of 63 ps without the skew
+Ring port to or from its register       4,000 - 1,800 - 28             2,172 ps
+Scan port in shift                      10,000 - 4,000 - 28            5,972 ps  port delay 40% of the period
+Crossing between the domains            one pipe period                941 ps    maximum delay, data path only
+======================================  =============================  ========  =====================================
+
+Without the early SRAM clock, the 63 ps of hold would take about five hold
+buffers on each of the 8 x 138 = 1,104 SRAM input pins.
+
+11.2 Area
+---------
+
+The area estimate below sets the first outline. The flip-flop area is the kit's
+smallest scan flip-flop (``SDFHx1``, 0.3645 um2), and the other cells average
+about 0.104 um2.
+
+====================  ===============================  =============
+Item                  Arithmetic                       Area
+====================  ===============================  =============
+SRAMs                 8 x 16.72 x 84.00                11,236 um2
+Scan flip-flops       15,000 x 0.3645                  5,468 um2
+Other cells           27,000 x 0.104                   2,808 um2
+Cells and SRAMs                                        19,512 um2
+Core at 50%           19,512 / 0.50                    39,024 um2
+====================  ===============================  =============
+
+At 1.5:1 the width is the square root of 1.5 x 39,024, which is 241.9 um, and
+the height 241.9 / 1.5 = 161.3 um, so the core is 242 x 161 um (38,962 um2).
+Standard cells then fill 8,276 / (38,962 - 11,236) = 30% of the area outside
+the SRAMs, which leaves room for the larger cells of the kit update (section
+12). The west strip holds about 950 um2 of cells in 25 x 161 = 4,025 um2. The
+layout adds buffers, the clock trees and tap cells to about 42,000
+synthesized cells. The final figures come at RTL freeze from the synthesized netlist, which
+replaces this table.
+
+11.3 Tracks
+-----------
+
+The bus needs 544 x 0.064 = 34.8 um of M6. The M5-to-M8 via stacks of the SRAM
+grid block the M6 tracks under each M8 strap, so the band also needs the width
+of every M8 strap that crosses above it. A band of about 40 um leaves about
+5.2 um for those straps, and the grid must keep within it. The broadcast trunk
+of about 140 wires needs 140 x 0.064 = 9.0 um of M6 in its own band, plus its
+share of strap width. Together the two bands take 684 of the 161 / 0.064 =
+2,515 M6 tracks across the core height (27%).
+
+Going north and south, the broadcast taps of one lane need 140 x 0.048 = 6.7 um
+of M5 in its 25 um strip, and each pipe's 126 pins need 126 x 0.048 = 6.0 um of
+edge at M5 pitch.
+
+11.4 IR drop
+------------
+
+Static IR drop is held to 2.5% of 0.7 V, 17.5 mV on each rail, at the typical
+corner. Each SRAM is taken at 5 mW (7.1 mA at 0.7 V), 40 mW and 57 mA for all
+eight, and the standard cells at the activity of the workload run. The limit is
+measured from the block's own M9 supply pins. In a hierarchy the drops of the
+levels add, so the chip's limit is shared between its top level and this block
+(TBE integration notes, section 6).
+
+12. Kit update
+==============
+
+A kit update is expected after the first sign-off. It bans every xp33 cell and
+every AOI or OAI cell with a three-device stack, and raises M1 to M7
+capacitance by 10%. It is taken as an ECO on the signed-off database, with the
+banned list computed by script from the installed Liberty functions and the
+raised extraction rules written by script from the installed ones. The design
+keeps room for it from the start: the bus flip-flops, SRAMs and ports are
+placed by script and fixed, the baseline closes with setup margin for the added
+capacitance, and the placement density leaves space for larger replacement
+cells. The ECO has its own sign-off configuration with the same limits, and the
+pre-update result stays as the baseline.
