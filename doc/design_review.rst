@@ -1,0 +1,145 @@
+.. ------------------------------------------------------------------
+.. design_review.rst    review findings against the engine's plan
+.. ------------------------------------------------------------------
+
+=================
+TBE design review
+=================
+
+1. Findings
+===========
+
+The plan was reviewed by working concrete cases through it step by step, and
+the fix of each finding below is now in TBE specification, in the section
+named in its row. Findings R1 to R13 came from cases worked through the
+requirements and the plan. R14 to R17 were found later by reading the plan, and
+nothing was run for them before the fix. A later change to the architecture is
+reviewed in the same way and adds its rows here.
+
+The findings are listed below, with the test or run that covers each.
+
+=====  ========================================  ========  ========================================  ====================================
+ID     Failing case                              Severity  Fix, or reason for none                   Covered by
+=====  ========================================  ========  ========================================  ====================================
+R1     The rate formula ignored the link's idle  serious   Rate stated as n / max(3n + lost read     ``workload`` (FIGURE
+       gap. An epoch of n records for each                 slots, 2n + G - 1), with full rate for    ``cycles_per_record``) and
+       pipe takes at least 2n + G - 1 link                 epochs of at least G - 1 records, and a   ``short_epochs``, each against the
+       cycles, so one-record epochs cost 9                 workload with epochs of 32 (section       formula
+       cycles per record and four-record                   3.4).
+       epochs 3.75, not 3.0.
+R2     ``READ_AHEAD`` = 8 covers a gap of 11     serious   Buffer rule 2(G + 1)/3. The target is     ``slow_drain``, against the formula
+       cycles, not 12, so the pipe's a and D               read as the engine's own rate with
+       may add at most 5. A pipe with D = 30               a = D = 1, and other drains are
+       loses about 17 read slots (26 cycles)               predicted by the formula (section 3.4).
+       in every epoch, which no epoch length               The drain is the pipe's, so no fix in
+       recovers.                                           the engine removes it.
+R3     Epoch N has records for pipes 0 to 6,     serious   No write after S(N), whether R(N) or      protocol models (make model) with an
+       epoch N+1 for pipe 7 only. With S(N)                S(N+1), leaves before the pipe's egress   empty epoch, and ``sparse``
+       and R(N) empty, lane 7 could send                   report for marker N, even when the pipe
+       S(N+1) before commit N into the copy                has no records in epoch N (section
+       that marker N activates, so pipe 7                  3.2).
+       serves part of N+1 while the others
+       serve N.
+R4     The commit latency is 4 cycles port to    minor     Stated with its reference points. No      FIGURE ``commit_latency_cycles`` in
+       port, not 3, so the margin against 5 is             stage may be added to the flag or         every bench run
+       one cycle.                                          decision path (section 4).
+R5     Lane 7's SRAM, offset east by half a      serious   West strip narrowed to 25 um (about       placement run, and the floorplan
+       lane pitch, spans x = 227 to 243.7 um               950 um2 of logic), lane field 200 um,     check in CI
+       in a 242 um core and covers the east                lane pitch 44.5 um (sections 10.1 and
+       strip's bus band. The interleave needs              10.2).
+       at least 188 um of lane field, and the
+       plan gave 180.
+R6     The SRAM grid's M5-to-M8 via stacks       minor     Bus band of about 40 um with the straps   global-route congestion map, and
+       block M6 under every M8 strap, and the              counted, broadcast band just north of     sign-off's ir check
+       broadcast trunk also crosses on M6.                 it, SRAM M5 straps at least 0.5 um wide
+       Keeping M8 out of the band instead                  (sections 10.5 and 11.3).
+       raises the drop on an SRAM to about
+       18 mV with narrow M5 straps.
+R7     The commit controller "at the centre"     minor     A named region between lanes 1 and 2,     placement run (timing of the commit
+       falls in the 7 um interleave band,                  just north of the band, which gives a     path)
+       which has no room for its cells.                    decision path of about 600 ps at SS
+                                                           with OCV (sections 10.1 and 11.1).
+R8     Pipe 2 holds six unacknowledged writes    serious   The pipes' table ports and version logic  ``pipe_reset`` with writes
+       when ``rst_pipe_n`` pulses. The engine              take the same reset (TBE integration      outstanding, and ``stray``
+       restarts at 8 credits and the pipe                  notes, section 2). Stray credits and
+       returns 6 more, so the counter reaches              reports are dropped and counted, the
+       14, writes overflow the pipe's buffer               counter never exceeds ``LINK_CREDITS``,
+       and stale credits acknowledge new                   and the reset drops every staged epoch
+       writes. A reset between commit and                  (sections 3.3 and 7.2).
+       retire adds a stray egress report and
+       a version mismatch.
+R9     The credit counter and the trackers'      serious   Every clock gate's enable includes its    four-state reset check,
+       valid bits sit behind clock gates whose             domain's synchronized reset (sections     ``pipe_reset`` and ``ring_reset``
+       enables are low during reset, so the                7.2 and 9).
+       synchronous reset never reaches them
+       and stale epoch slots survive.
+R10    The ring arms error injection, the pipe   serious   Each domain's reset state is              ``pipe_reset`` and ``ring_reset``,
+       side takes it, then ``rst_pipe_n``                  synchronized into the other, a receiver   each with an access in flight and
+       pulses. The pipe side's synchronizer                never takes an edge that a reset caused,  one in the first cycle after the
+       history resets to 0 while the request               and an access cut short is reported       reset
+       stays 1, so it takes a second                       lost (section 7.4).
+       injection. The reverse case loses one.
+R11    An end-of-epoch record with an empty      serious   The record sets the closed bit in all     ``sparse`` (empty-mask end-of-epoch
+       mask writes no lane, so nothing closes              eight trackers in its write slot. The     record) and ``slow_drain`` (a slow
+       the epoch. A pipe with no records that              egress report and the closure feed        pipe with no records)
+       drains slowly holds commit N on its                 shadow-done through the same fixed
+       egress report for N-1, outside the                  stages, and the latency counts from the
+       fixed pipeline.                                     last of the three events (sections 3.2
+                                                           and 4).
+R12    A 257th record of an open epoch for one   minor     A lane full of the open epoch sets a      ``overlong``
+       pipe fills its lane, which can free                 sticky ``ERROR`` bit, and the
+       nothing before R(N), so ``wr_ready``                specification defines the recovery
+       stays low for ever and nothing shows                (section 6.4, refined by R16).
+       on the ring.
+R13    A stuck SRAM bit is corrected on every    minor     Counts are kept in the pipe domain and    ``ecc``, with repeated corrections
+       read, several times in each ring cycle,             read as a snapshot taken by a request     read over the ring
+       so event toggles cancel in pairs, and a             and acknowledge handshake (section 7.4).
+       count read as held data can be sampled
+       mid-change (0x7F to 0x80 read as 0xFF).
+R14    The result of an uncorrectable SRAM       serious   The word is never sent. The lane stops,   ``ecc``, with a double error on the
+       error was undefined. Sending the word               its ``ERROR`` bit is set, and every       shadow read and on the retired read
+       corrupts the copy that it writes,                   later marker is blocked until a
+       dropping it loses a credit and hangs                pipe-domain reset and a reload of both
+       every commit, and counting it done                  table copies (section 6.3).
+       leaves the two copies different.
+R15    The ring domain can miss a pipe-domain    serious   A reset-pending flag stays set until the  ``ring_reset``, with the shortest
+       reset shorter than one ring cycle,                  ring domain acknowledges it, and the      pipe reset during a ring access
+       which hangs a register crossing or                  pipe side of each crossing stays idle
+       does an access twice.                               until then (section 7.3).
+R16    The full-lane status bit flagged a        minor     The bit is set only when the waiting      ``overlong``, with a legal
+       legal 256-record epoch, could miss a                record masks a lane that holds 256        256-record epoch and an over-long
+       real overflow, and had no recovery.                 records of the open epoch. The recovery   one
+                                                           is a pipe-domain reset and a reload of
+                                                           both table copies (section 6.4).
+R17    The ring had no defined place for a       serious   The ring frame and the one-request        ``stress``, with the master rule
+       read reply, so a reply or a passing                 master rule, with words dropped and       broken
+       word could be lost.                                 counted when the rule is broken
+                                                           (section 8).
+=====  ========================================  ========  ========================================  ====================================
+
+2. Runs
+=======
+
+The bench runs named in the table are listed below. Each is self-checking and
+prints its FIGURE lines.
+
+==================  ===================================================================
+Run                 Traffic
+==================  ===================================================================
+``workload``        sustained full-broadcast epochs of 32 records, pipes granting each
+                    cycle, also the activity for power
+``short_epochs``    epochs shorter than the full-rate length
+``slow_drain``      pipes with a long marker latency, one of them with no records
+``sparse``          pipes left out of epochs, and end-of-epoch records with an empty
+                    mask
+``pipe_reset``      pipe-domain reset alone in mid-traffic, with writes outstanding and
+                    ring accesses in flight
+``ring_reset``      ring-domain reset alone during pipe-register accesses, and the
+                    shortest pipe-domain reset during a ring access
+``stray``           credits and egress reports with nothing outstanding or the wrong
+                    version
+``overlong``        a legal 256-record epoch and an over-long one
+``ecc``             single and double errors injected on the write and on the retired
+                    read, with corrections read over the ring
+``stress``          ring requests that break the master rule, with traffic on the links
+==================  ===================================================================
