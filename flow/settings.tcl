@@ -1,0 +1,75 @@
+# ------------------------------------------------------------------
+# settings.tcl    planned floorplan, pin and grid numbers
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+set target_utilization  0.50
+set aspect_ratio        1.5
+set utilization_margin  0.02
+
+# Die margin on both grids: 8 rows (0.27 um) and 45 M4 tracks (0.048 um)
+set core_margin         2.16
+
+set west_strip          25.0
+set east_strip          17.0
+set lane_strip          25.0
+
+# Keep-out around each SRAM, cut from the rows by the tap step
+set sram_halo_x         1.08
+set sram_halo_y         1.08
+
+# Kit tap distance
+set tap_distance        25.0
+
+# Commit controller region above the interleave band
+set commit_region_height 12.0
+set commit_instances     {^u_commit[./]}
+
+# ------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------
+
+set signal_layers       {M1 M7}
+set route_layers        {M2 M7}
+set supply_layers       {M8 M9}
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+# Bus band centred on the core: 544 wires on M6 plus the M8 straps above
+set bus_band_height     40.0
+set broadcast_band_height 9.0
+set edge_layers         {M4 M6}
+set top_bottom_layers   {M5 M7}
+set bus_layer           M6
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+
+# M5 widths come in steps of 0.096 um from 0.024 um
+set rail_width          0.018
+set m5_strap_width      0.504
+set m5_strap_pitch      12.0
+set sram_strap_width    0.504
+set sram_strap_pitch    4.0
+set m8_strap_width      1.0
+set m8_strap_spacing    1.0
+set m8_strap_pitch      20.0
+set m8_strap_offset     4.0
+set m9_strap_width      1.6
+set m9_strap_spacing    1.6
+set m9_strap_pitch      20.0
+set m9_strap_offset     4.0
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+set scan_chains         16
+set ring_chain          15
+set synchronizer_first_stages {first_stage|release_stage}
