@@ -1,0 +1,172 @@
+.. ------------------------------------------------------------------
+.. integration.rst    chip integration notes for the broadcast engine
+.. ------------------------------------------------------------------
+
+=====================
+TBE integration notes
+=====================
+
+1. Design
+=========
+
+TBE is the table-update broadcast engine of the switch. It sits between the
+control-plane DMA on its west side and the eight packet pipes, which abut it on
+the north (pipes 0 to 3) and south (pipes 4 to 7) edges. The traffic manager's
+cell bus passes through it west to east, and it is one node of the
+configuration ring. It is delivered as one hard block, flat inside, in ASAP7.
+
+These notes give what the chip must do around the block, its boundary budgets
+and clocks, and the views that are handed over. The behaviour at the ports is
+specified in TBE ports and registers, and the structure and budgets inside the
+block in TBE specification.
+
+2. Resets
+=========
+
+The block has one reset for each clock domain, ``rst_pipe_n`` and
+``rst_ring_n``. Either can be asserted at any time and alone, with the pulse
+and outcomes of TBE ports and registers, section 8.1.
+
+The pipes' table ports and version logic must be reset by the same reset as
+the engine's pipe domain, whenever it is asserted. A pipe that kept its state
+across the engine's reset would return credits for writes and egress reports
+for markers that the engine has forgotten. The engine drops and counts such
+strays, but the pipe's buffer and version would no longer match the engine's,
+and commits would stall or carry the wrong version. The pipes' table ports must
+also leave reset no later than the engine's pipe domain, so that they can take
+the first write after the reset.
+
+After a pipe-domain reset, software must reload both table copies of every
+pipe, because staged records are dropped and either copy may hold part of an
+epoch. The same reload follows the recovery from an uncorrectable SRAM error or
+an over-long epoch (TBE specification, sections 6.3 and 6.4).
+
+3. Configuration ring
+=====================
+
+The ring master must keep the rule of TBE ports and registers, section 6.3:
+at most one request on the ring, and the next request only after the reply, or
+its own request returned unanswered, has reached it. The node has no way to
+stop its input, and a reply from a pipe-domain register takes several ring
+cycles, so a second word arriving during the reply cannot be carried. A
+broken rule is seen as a count in ``RING_STATUS``.
+
+A ring-domain reset loses a request in flight without a reply, so the master
+must not wait for a reply to a request sent before that reset. A reply with
+the lost bit set means that a pipe-domain reset cut the access short. Its
+effect is then unknown, and the master reads the register again or rewrites
+it.
+
+4. Ports, pin sides and budgets
+===============================
+
+4.1 Pin sides
+-------------
+
+The pins of each group, their edge, count and layers are listed below. N is 0
+to 7, with pipe N's pins above or below its own lane.
+
+=======================  ======  =====  =========  =======================================
+Group                    Edge    Pins   Layers     Budget, in and out
+=======================  ======  =====  =========  =======================================
+Pipes 0 to 3             north   504    M5, M7     380 ps on ``clk_pipe``
+Pipes 4 to 7             south   504    M5, M7     380 ps on ``clk_pipe``
+Ring input               west    33     M4, M6     1.8 ns on ``clk_ring``
+Write ingress            west    130    M4, M6     520 ps on ``clk_pipe``
+Cell bus input           west    544    M6         470 ps on ``clk_pipe``
+Clocks and resets        west    4      M4         resets asynchronous
+Ring output              east    33     M4, M6     1.8 ns on ``clk_ring``
+Cell bus output          east    544    M6         470 ps on ``clk_pipe``
+Scan                     east    33     M4, M6     40% of the clock period, in each mode
+=======================  ======  =====  =========  =======================================
+
+Each pipe has 126 pins: 121 for its write link, one credit and four for the
+marker and egress report. The west edge carries 711 pins and the east edge
+610, in all 2,329. On the west edge the ring input is at the north end, the
+ingress just above the bus and broadcast bands, the bus in a band across the
+middle, and the clocks and resets just below it. The bus
+output leaves on the east edge at the same heights as the input, bit for bit,
+with the ring output at the north end and the scan ports just below the bus.
+The pin order, with the position and layer of every pin, is one of the hand-off
+views (section 7).
+
+4.2 Budgets
+-----------
+
+A budget is the delay outside the block, against the mean clock arrival at
+the block's own registers, with the early bound at the clock edge. The pipes
+abut, so the 380 ps is the pipe's own share of the period.
+The write ingress has 520 ps because the control plane is across the die. The
+bus budget applies on each side. Every input is registered at its edge, except
+the bus, which goes straight into its first stage, and every output comes from
+a flip-flop.
+
+5. Clocking at the boundary
+===========================
+
+The chip delivers ``clk_pipe`` and ``clk_ring`` to the west edge of the block,
+undivided and with no phase relation between them. The block has no generated
+or divided clock of its own, so no port needs a clock other than these two.
+In scan shift both clock pins take the 100 MHz shift clock, and ``scan_en``
+must be low in functional operation.
+
+The port budgets are counted from the mean arrival at the block's registers,
+and the insertion delay from each clock pin to those registers is given in the
+timing model. The chip's clock tree must balance the engine's clock pins against
+the pipes and the traffic manager with that insertion delay, because any skew
+between them is taken from the budgets of section 4.
+
+6. Power and IR drop
+====================
+
+The supply pins are the block's M9 straps, and M8 and M9 carry no signal.
+Static IR drop inside the block is held to 2.5% of the supply on each rail,
+measured from those pins (TBE specification, section 11.4). The chip's own drop
+to the M9 pins adds to it, so the chip-level limit is shared between the top
+grid and this block, and the top grid must leave room for the block's share.
+The SRAMs are taken at 5 mW each.
+
+7. Hand-off views
+=================
+
+The hand-off is built from the post-ECO database, that is after the kit update,
+by ``make handoff`` into ``build/handoff``. The views are listed below. Every
+file is named after the top module ``tbe``.
+
+===================  =============================  ==================================================
+View                 File                           Contents
+===================  =============================  ==================================================
+Layout               ``tbe.gds``                    post-ECO GDS, standard cells and SRAMs merged
+Netlist              ``tbe.v``                      post-ECO netlist, with scan chains and clock tree
+Abstract             ``tbe.lef``                    block LEF with pins, obstructions and supply pins
+Timing model         ``tbe_ss.lib``,                Liberty timing model for the func mode at each
+                     ``tbe_tt.lib``,                corner
+                     ``tbe_ff.lib``
+Parasitics           ``tbe.spef``                   extracted with the raised M1 to M7 capacitance of
+                                                    the kit update
+Constraints          ``tbe_func.sdc``,              SDC for each mode
+                     ``tbe_shift.sdc``
+Pin order            ``pin_order.txt``              edge, port, layer and position of every pin
+===================  =============================  ==================================================
+
+The pre-update result is kept as the baseline in the project's runs and is not
+part of the hand-off.
+
+8. Known limits
+===============
+
+The limits below hold for every view.
+
+- The kit's SRAM has a typical Liberty view only. Sign-off derates it by 10%
+  at the slow and fast corners, so every figure that rests on it, including
+  the SRAM paths of the timing models, is an estimate.
+- The kit's SRAM simulation model ORs written data into the old word. A chip
+  simulation must use the engine's own SRAM model, in which a write replaces
+  the word.
+- The rate of one record every three cycles holds only when every pipe returns
+  each credit and each egress report in the cycle after its cause, and for
+  epochs of at least the length given in TBE specification, section 3.4. A
+  slower pipe lowers the rate as that section predicts.
+- An uncorrectable SRAM error and an over-long epoch stop all commits until a
+  pipe-domain reset and a reload of both table copies.
+- IR drop is static only, with the SRAMs at the assumed 5 mW.
