@@ -27,8 +27,8 @@ R1     The rate formula ignored the link's idle  serious   Rate stated as n / ma
        cycles, so one-record epochs cost 9                 workload with epochs of 32 (section       formula
        cycles per record and four-record                   3.4).
        epochs 3.75, not 3.0.
-R2     ``READ_AHEAD`` = 8 covers a gap of 11     serious   Buffer rule 2(G + 1)/3. The target is     ``slow_drain``, against the formula
-       cycles, not 12, so the pipe's a and D               read as the engine's own rate with
+R2     ``READ_AHEAD`` = 8 covers a gap of 11     serious   Buffer rule 2(G + 1)/3. The target is     ``slow_drain``, between the formula
+       cycles, not 12, so the pipe's a and D               read as the engine's own rate with        and its bound
        may add at most 5. A pipe with D = 30               a = D = 1, and other drains are
        loses about 17 read slots (26 cycles)               predicted by the formula (section 3.4).
        in every epoch, which no epoch length               The drain is the pipe's, so no fix in

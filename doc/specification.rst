@@ -43,7 +43,8 @@ Unit                   Module                 Instances    Contents
 Write ingress          ``tbe_ingress``        3,000        skid buffer, SEC-DED encoder, record register, slot
                                                            phase, broadcast register of each lane
 Staging lane (x8)      ``tbe_lane``           3,600 each   SRAM port scheduler, write and read pointers, read
-                                                           register, SEC-DED decoder, read-ahead buffer
+                                                           register, SEC-DED decoder
+Read-ahead buffer      ``tbe_read_buffer``    in the lane  ``READ_AHEAD`` decoded records in link order
 Write link (x8)        ``tbe_link_tx``        in the lane  credit counter, link output register, acknowledgement
                                                            count
 Epoch tracker (x8)     ``tbe_epoch_tracker``  700 each     per epoch slot: start pointer, record count, retired
@@ -51,8 +52,11 @@ Epoch tracker (x8)     ``tbe_epoch_tracker``  700 each     per epoch slot: start
 Commit controller      ``tbe_commit``         500          AND of the eight shadow-done flags, eight marker
                                                            registers
 Cell bus               ``tbe_bus_pipe``       1,100        two stages of 544 flip-flops, no enable, reset or logic
-Ring node              ``tbe_ring_node``      2,000        framing, ring-domain registers, crossings to the pipe
-                                                           clock
+Ring node              ``tbe_ring_node``      2,000        framing, ring-domain registers, ring side of the
+                                                           register crossing
+Ring access            ``tbe_ring_access``    in the node  pipe side of the register crossing
+Status                 ``tbe_status``,        in the node  pipe-domain counters, error bits, injection register,
+                       ``tbe_event_counter``               read snapshot
 Wrappers               ``tbe_sram``,                       SRAM, ICG cell, two-flop synchronizer, reset
                        ``tbe_clock_gate``,                 synchronizer
                        ``tbe_sync``,
@@ -73,12 +77,12 @@ global schedule of three slots (write, read, read), kept by a slot counter in
 the ingress that restarts with the pipe-domain reset. This schedule is the
 origin of the rate of one record every three cycles.
 
-The write slot belongs to the ingress alone. A lane outside the record's mask
-leaves it idle, and no lane uses it for a read, so the schedule and the rate
-formula of section 3.4 are the same in every lane. In each read slot a lane
-reads the next record in link order into its read-ahead buffer of
-``READ_AHEAD`` decoded records. A read slot that finds the buffer full, or
-nothing to read, is lost.
+The ingress owns the port of every masked lane in the write slot. In every
+other cycle, including a write slot that carries no record for it, a lane may
+read the next record in link order into its read-ahead buffer of
+``READ_AHEAD`` decoded records. A buffer entry that leaves in the same cycle
+makes room for the read. A read slot that finds the buffer full, or nothing to
+read, is lost.
 
 2.3 Record pipeline
 -------------------
@@ -180,7 +184,10 @@ is a + D up to 5. The long-run rate, in records per cycle, is
    n / max(3n + 1.5 x max(0, 2(G + 1)/3 - READ_AHEAD), 2n + G - 1)
 
 with n and G taken for the slowest pipe. Staging absorbs bursts above this
-rate. Full rate needs 3n of at least 2n + G - 1, that is n of at least G - 1,
+rate. The formula counts only two read slots in every three. A lane also reads
+in a write slot that carries no record for it, so below full rate the cycles
+per record can be fewer than the formula gives, down to the bound
+max(3n, 2n + G - 1) / n. Full rate needs 3n of at least 2n + G - 1, that is n of at least G - 1,
 and no larger buffer changes that, because the bound comes from the two-write
 protocol itself.
 
@@ -203,17 +210,17 @@ n       SRAM, 3n               link, 2n + G - 1       cycles per record
 ======  =====================  =====================  =====================
 
 A slow drain lengthens the gap. The predictions for epochs of 32 records with
-a = 1 are listed below. The short-epoch and slow-drain runs print their own
-figures against these.
+a = 1 are listed below. The short-epoch run must match the table above, and the
+slow-drain run must fall between the bound and the formula.
 
-====  ====  =============  ==============  =====================  ==========  ==========
-D     G     read slots in  lost reads,     SRAM, 3n + 1.5 x lost  link        cycles per
-            gap            less 8                                             record
-====  ====  =============  ==============  =====================  ==========  ==========
-1     8     6.0            0               96                     71          3.0
-10    17    12.0           4.0             102                    80          3.19
-30    37    25.3           17.3            122                    100         3.81
-====  ====  =============  ==============  =====================  ==========  ==========
+====  ====  =============  ==============  =====================  ====  ===========  =========
+D     G     read slots in  lost reads,     SRAM, 3n + 1.5 x lost  link  cycles per   bound
+            gap            less 8                                       record
+====  ====  =============  ==============  =====================  ====  ===========  =========
+1     8     6.0            0               96                     71    3.0          3.0
+10    17    12.0           4.0             102                    80    3.19         3.0
+30    37    25.3           17.3            122                    100   3.81         3.13
+====  ====  =============  ==============  =====================  ====  ===========  =========
 
 4. Commit latency
 =================
@@ -361,14 +368,16 @@ shorter than one ring cycle, so the ring domain could miss it if it sampled the
 reset alone. A pipe-domain reset therefore sets a reset-pending flag in the pipe
 domain. The flag stays set after the reset ends, until the ring domain has seen
 it through its synchronizer and returned an acknowledge level, and the pipe
-side of every crossing stays idle until then. The ring side, on seeing the flag,
-answers any pipe-register access in flight with the lost bit and holds a new
-one inside the node until the flag clears. An access cut short is therefore
-never done twice.
+side of the crossing takes no request until then. The ring side, on seeing the
+flag, answers a pipe-register access in flight with the lost bit, and raises
+its acknowledge only after its own request has fallen, so the pipe side never
+takes a request level left over from before its reset. An access cut short is
+therefore never done twice.
 
-A ring-domain reset lasts at least three ring cycles (12 ns, about 13 pipe
-cycles), so the pipe domain sees it through a plain two-flop synchronizer and
-needs no such flag.
+A ring-domain reset sets a matching flag in the ring domain, which stays set
+until the pipe side has seen the reset and has no access in progress. A new
+request waits inside the node until both flags are clear and the last
+acknowledge has fallen.
 
 7.4 Crossings and status snapshots
 ----------------------------------
@@ -486,9 +495,11 @@ and south on M5 and M7.
 
 Pipes 0 to 3 are on the north edge and pipes 4 to 7 on the south edge, in lane
 order, with each pipe's pins above or below its own lane strip. On the west
-edge the ring input is at the north end, the ingress just above the centre, and
-the bus in the middle band that it keeps across the core. The bus output, ring
-output and scan ports are on the east edge. The pin counts and budgets of each
+edge the ring input is at the north end, the ingress just above the broadcast
+band, the bus in the middle band that it keeps across the core, and the clocks
+and resets just below the bus. The bus output leaves the east edge at the same
+heights, with the ring output at the north end and the scan ports below the
+bus. The pin counts and budgets of each
 side are given in TBE integration notes, section 4.
 
 10.5 Power grid
@@ -577,7 +588,10 @@ replaces this table.
 The bus needs 544 x 0.064 = 34.8 um of M6. The M5-to-M8 via stacks of the SRAM
 grid block the M6 tracks under each M8 strap, so the band also needs the width
 of every M8 strap that crosses above it. A band of about 40 um leaves about
-5.2 um for those straps, and the grid must keep within it. The broadcast trunk
+5.2 um for those straps, and the grid must keep within it. The planned grid
+has pairs of 1.0 um M8 straps on a 20 um pitch, so two pairs cross the band and
+take 4 x (1.0 + 0.2) = 4.8 um with a clearance of 0.1 um on each side. The
+broadcast trunk
 of about 140 wires needs 140 x 0.064 = 9.0 um of M6 in its own band, plus its
 share of strap width. Together the two bands take 684 of the 161 / 0.064 =
 2,515 M6 tracks across the core height (27%).
