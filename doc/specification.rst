@@ -175,8 +175,8 @@ the port, and one to load the first retired write into the link output
 register. An epoch of n records for each pipe therefore keeps the link busy for
 2n + G - 1 cycles.
 
-The SRAM has no spare slot at full rate, so a read slot lost during the gap is
-never recovered, and each lost read costs 1.5 cycles of schedule later. About
+At full rate the SRAM has no spare slot, so every read lost during the gap must
+be made up later at two reads in three cycles, 1.5 cycles each. About
 2(G + 1)/3 read slots fall in the gap, so the read-ahead buffer must hold that
 many records to lose none. With ``READ_AHEAD`` = 8 this covers G up to 11, that
 is a + D up to 5. The long-run rate, in records per cycle, is
@@ -187,9 +187,9 @@ with n and G taken for the slowest pipe. Staging absorbs bursts above this
 rate. The formula counts only two read slots in every three. A lane also reads
 in a write slot that carries no record for it, so below full rate the cycles
 per record can be fewer than the formula gives, down to the bound
-max(3n, 2n + G - 1) / n. Full rate needs 3n of at least 2n + G - 1, that is n of at least G - 1,
-and no larger buffer changes that, because the bound comes from the two-write
-protocol itself.
+max(3n, 2n + G - 1) / n. Full rate needs 3n of at least 2n + G - 1, that is n
+of at least G - 1. No larger buffer changes that, because the bound comes from
+the two-write protocol itself.
 
 The throughput target is read as the engine's own rate when the pipes hold
 nothing back. Every pipe then returns each credit in the cycle after the write
@@ -242,13 +242,13 @@ k + 4   every pipe samples its marker
 
 An egress report enters at the same stage as a credit. The closed bit of an
 end-of-epoch record is set at its write edge, in the same stage as the
-acknowledgement count, so it is never the slower path. The commit therefore follows the last of the three
-events within the latency, with the reference points and the limit given in TBE
-ports and registers, section 4.4. The margin against the limit is one cycle. No
-stage may be added to the flag or decision path, because the pipes' version
-logic fixes the same marker latency for every pipe and no pipe can take an extra
-stage. Every bench run prints its worst case as FIGURE
-``commit_latency_cycles``.
+acknowledgement count, so it is never the slower path. The commit therefore
+follows the last of the three events within the latency, with the reference
+points and the limit given in TBE ports and registers, section 4.4. The margin
+against the limit is one cycle. No stage may be added to the flag or decision
+path, because the pipes' version logic fixes the same marker latency for every
+pipe and no pipe can take an extra stage. Every bench run prints its worst case
+as FIGURE ``commit_latency_cycles``.
 
 The single-cycle decision at edge k + 3 is the longest wire path of the design.
 The flags come from both long edges and the markers return to both, so the
@@ -265,11 +265,12 @@ data the next 37 um, and address, write enable, chip select and clock the last
 enable and address selection of the slot schedule.
 
 The kit's Liberty view is typical only, with a clock to output of 218 ps and
-setup and hold of 50 ps. Sign-off derates it by 10%, to 240 ps and 55 ps, at
-the slow and fast corners, and every figure that rests on it is marked as an
-estimate. The kit's simulation model ORs written data into the old word, so the
-project keeps its own model, in which a write replaces the word, and names it
-under the macro's entry in the sign-off configuration.
+setup and hold of 50 ps. The budgets take it 10% worse (240 ps and 55 ps), the
+constraints derate its delays by 10% at the slow and fast corners, and every
+figure that rests on it is marked as an estimate. The kit's simulation model
+ORs written data into the old word, so the project keeps its own model, in
+which a write replaces the word, and names it under the macro's entry in the
+sign-off configuration.
 
 6. SEC-DED and error handling
 =============================
@@ -399,8 +400,8 @@ and half new.
 =====================
 
 The node passes every word that it does not take, and answers each request
-addressed to it with one reply frame. The frame, node behaviour, access times and registers are given in TBE ports
-and registers, sections 6 and 7.
+addressed to it with one reply frame. The frame, node behaviour, access times
+and registers are given in TBE ports and registers, sections 6 and 7.
 
 The ring has no flow control, so the node cannot stop its input, and a reply
 from a pipe-domain register takes several ring cycles to come back through the
@@ -409,10 +410,9 @@ sends its reply, one of them would have nowhere to go. The ring master therefore
 keeps at most one request on the ring, and sends the next only after the reply,
 or its own request returned unanswered, has reached it. Under this rule no other
 word is on the ring while the node holds a request, so its reply always finds
-the output free. When the rule is
-broken, each word that cannot be carried is dropped and counted in
-``RING_STATUS`` (TBE ports and registers, section 6.3), so the master can see
-that it happened.
+the output free. When the rule is broken, each word that cannot be carried is
+dropped and counted in ``RING_STATUS`` (TBE ports and registers, section 6.3),
+so the master can see that it happened.
 
 9. Scan and clock gating
 ========================
@@ -457,26 +457,27 @@ serve. Lanes 0 to 3 form a row along the north edge and lanes 4 to 7 a row
 along the south edge, both flush with the core edge so that no short row beside
 a macro loses its tap cells. Each lane's logic is a strip 25 um wide on the pin
 side (west) of its SRAM, with its link and marker registers at the core edge.
-A lane is therefore 25 + 16.72 = 41.7 um wide, and the lane pitch is 44.5 um,
-which leaves a 2.8 um gap to the next lane.
+A lane is therefore 25 + 16.72 = 41.7 um wide. The lane pitch is the lane field
+divided by 4.5, so that four lanes and the half-pitch offset of the south row
+fill it, which gives 200 / 4.5 = 44.4 um and a 2.7 um gap to the next lane.
 
 The north row is mirrored (MX), so that its read-data pins face the north ports
 and its write-data pins face the centre. The south row is unmirrored for the
 same reason. Two rows of 84 um SRAMs overlap by 2 x 84 - 161 = 7 um in a core
-161 um high, so the south row is offset 22 um east and each south SRAM stands in
-the gap between two north SRAMs, with about 5.3 um to the west and 5.8 um to
-the east. No logic fits in this interleave band. The first placements, in core
-coordinates, are listed below.
+161 um high, so the south row is offset half a pitch (22.2 um) east, and each
+south SRAM stands in the gap between two north SRAMs with 5.5 um on either
+side. No logic fits in this interleave band. The placements, in core
+coordinates with lane pitch p, are listed below.
 
-=======  =====  ===========  ==========================  ==============
+=======  =====  ===========  ==========================  ==================
 Lanes    Row    Orientation  SRAM x, lane i              SRAM y
-=======  =====  ===========  ==========================  ==============
-0 to 3   north  MX           50 + 44.5 i um              77 um
-4 to 7   south  R0           72 + 44.5 (i - 4) um        0 um
-=======  =====  ===========  ==========================  ==============
+=======  =====  ===========  ==========================  ==================
+0 to 3   north  MX           25 + 25 + p i               core height - 84
+4 to 7   south  R0           25 + 25 + p (i - 3.5)       0
+=======  =====  ===========  ==========================  ==================
 
-Lane 7's SRAM then ends at x = 222.2 um, inside the lane field, which ends at
-225 um.
+Lane 7's SRAM then ends at x = 72.2 + 3 x 44.4 + 16.7 = 222.3 um, inside the
+lane field, which ends at 225 um.
 
 10.3 Routing bands and layers
 -----------------------------
@@ -499,8 +500,8 @@ edge the ring input is at the north end, the ingress just above the broadcast
 band, the bus in the middle band that it keeps across the core, and the clocks
 and resets just below the bus. The bus output leaves the east edge at the same
 heights, with the ring output at the north end and the scan ports below the
-bus. The pin counts and budgets of each
-side are given in TBE integration notes, section 4.
+bus. The pin counts and budgets of each side are given in TBE integration
+notes, section 4.
 
 10.5 Power grid
 ---------------
@@ -578,8 +579,8 @@ the height 241.9 / 1.5 = 161.3 um, so the core is 242 x 161 um (38,962 um2).
 Standard cells then fill 8,276 / (38,962 - 11,236) = 30% of the area outside
 the SRAMs, which leaves room for the larger cells of the kit update (section
 12). The west strip holds about 950 um2 of cells in 25 x 161 = 4,025 um2. The
-layout adds buffers, the clock trees and tap cells to about 42,000
-synthesized cells. The final figures come at RTL freeze from the synthesized netlist, which
+layout adds buffers, the clock trees and tap cells to about 42,000 synthesized
+cells. The final figures come at RTL freeze from the synthesized netlist, which
 replaces this table.
 
 11.3 Tracks
@@ -587,14 +588,13 @@ replaces this table.
 
 The bus needs 544 x 0.064 = 34.8 um of M6. The M5-to-M8 via stacks of the SRAM
 grid block the M6 tracks under each M8 strap, so the band also needs the width
-of every M8 strap that crosses above it. A band of about 40 um leaves about
-5.2 um for those straps, and the grid must keep within it. The planned grid
-has pairs of 1.0 um M8 straps on a 20 um pitch, so two pairs cross the band and
+of every M8 strap that crosses above it. A band of about 40 um leaves about 5.2
+um for those straps, and the grid must keep within it. The planned grid has
+pairs of 1.0 um M8 straps on a 20 um pitch, so two pairs cross the band and
 take 4 x (1.0 + 0.2) = 4.8 um with a clearance of 0.1 um on each side. The
-broadcast trunk
-of about 140 wires needs 140 x 0.064 = 9.0 um of M6 in its own band, plus its
-share of strap width. Together the two bands take 684 of the 161 / 0.064 =
-2,515 M6 tracks across the core height (27%).
+broadcast trunk of about 140 wires needs 140 x 0.064 = 9.0 um of M6 in its own
+band, plus its share of strap width. Together the two bands take 684 of the 161
+/ 0.064 = 2,515 M6 tracks across the core height (27%).
 
 Going north and south, the broadcast taps of one lane need 140 x 0.048 = 6.7 um
 of M5 in its 25 um strip, and each pipe's 126 pins need 126 x 0.048 = 6.0 um of
