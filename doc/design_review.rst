@@ -45,8 +45,8 @@ R4     The commit latency is 4 cycles port to    minor     Stated with its refer
        one cycle.                                          decision path (section 4).
 R5     Lane 7's SRAM, offset east by half a      serious   West strip narrowed to 25 um (about       placement run, and the floorplan
        lane pitch, spans x = 227 to 243.7 um               950 um2 of logic), lane field 200 um,     check in CI
-       in a 242 um core and covers the east                lane pitch 44.5 um (sections 10.1 and
-       strip's bus band. The interleave needs              10.2).
+       in a 242 um core and covers the east                lane pitch 44.4 um, the field over 4.5
+       strip's bus band. The interleave needs              (sections 10.1 and 10.2).
        at least 188 um of lane field, and the
        plan gave 180.
 R6     The SRAM grid's M5-to-M8 via stacks       minor     Bus band of about 40 um with the straps   global-route congestion map, and
