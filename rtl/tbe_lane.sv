@@ -58,7 +58,8 @@ module tbe_lane #(
 );
 
   localparam int SlotBits    = $clog2(OUTSTANDING_EPOCHS);
-  localparam int ReserveBits = $clog2(READ_AHEAD + 1);
+  localparam int Capacity    = READ_AHEAD + 1;
+  localparam int ReserveBits = $clog2(Capacity + 1);
 
   typedef logic [SlotBits-1:0] slot_t;
 
@@ -266,9 +267,11 @@ module tbe_lane #(
   assign epoch_complete  = ~retire_more & (cursor_retire | shadow_complete);
   assign advance         = epoch_complete & cursor_has_next;
 
-  // A buffer entry that leaves in this cycle can take the read.
+  // Reads are reserved against the buffer plus the read register, which
+  // holds its record while the buffer is full. A buffer entry that leaves
+  // in this cycle can take the read.
   assign read_allowed = ~write_record & ~uncorrectable
-                        & ((reserved != ReserveBits'(READ_AHEAD)) | send);
+                        & ((reserved != ReserveBits'(Capacity)) | send);
 
   assign read_shadow  = read_allowed & (~cursor_retire & shadow_more | advance & next_has_records);
   assign read_retire  = read_allowed & retire_more & (cursor_retire | shadow_complete);
@@ -337,6 +340,8 @@ module tbe_lane #(
   slot_t         read_slot_q;
   logic [127:0]  read_word;
   logic          read_clk;
+  logic          buffer_full;
+  logic          push;
   logic [119:0]  decoded;
   logic          decode_corrected;
   logic          decode_uncorrectable;
@@ -348,15 +353,11 @@ module tbe_lane #(
       issue_retire  <= 1'b0;
       issue_slot    <= '0;
       read_valid    <= 1'b0;
-      read_retire_q <= 1'b0;
-      read_slot_q   <= '0;
     end else begin
       issue_valid   <= read_issue;
       issue_retire  <= read_retire;
       issue_slot    <= read_slot;
-      read_valid    <= issue_valid;
-      read_retire_q <= issue_retire;
-      read_slot_q   <= issue_slot;
+      read_valid    <= issue_valid | read_valid & ~push;
     end
   end
 
@@ -367,8 +368,11 @@ module tbe_lane #(
     .gated_clk   (read_clk)
   );
 
+  // The reservation never issues a read while the register holds.
   always_ff @(posedge read_clk) begin
-    read_word <= sram_read_data ^ retire_flip;
+    read_word     <= sram_read_data ^ retire_flip;
+    read_retire_q <= issue_retire;
+    read_slot_q   <= issue_slot;
   end
 
   tbe_secded_decode u_decode (
@@ -394,8 +398,8 @@ module tbe_lane #(
       corrected_event <= 1'b0;
       uncorrectable   <= 1'b0;
     end else begin
-      corrected_event <= read_valid & decode_corrected;
-      uncorrectable   <= uncorrectable | read_valid & decode_uncorrectable;
+      corrected_event <= push & decode_corrected;
+      uncorrectable   <= uncorrectable | push & decode_uncorrectable;
     end
   end
 
@@ -406,6 +410,8 @@ module tbe_lane #(
   logic          head_valid;
   buffer_entry_t head;
 
+  assign push = read_valid & (~buffer_full | send);
+
   tbe_read_buffer #(
     .DEPTH (READ_AHEAD),
     .WIDTH ($bits(buffer_entry_t))
@@ -413,9 +419,10 @@ module tbe_lane #(
     .clk        (clk),
     .reset      (reset),
     .scan_en    (scan_en),
-    .push       (read_valid),
+    .push       (push),
     .push_data  (decoded_entry),
     .pop        (send),
+    .full       (buffer_full),
     .head_valid (head_valid),
     .head_data  (head)
   );

@@ -14,6 +14,7 @@ module tbe_read_buffer #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
 
+  output logic             full,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data
 );
@@ -38,6 +39,7 @@ module tbe_read_buffer #(
   index_t               read_index;
   logic [CountBits-1:0] count;
 
+  assign full       = count == CountBits'(DEPTH);
   assign head_valid = count != '0;
 
   always_ff @(posedge clk) begin
