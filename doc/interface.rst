@@ -2,9 +2,9 @@
 .. interface.rst    ports, link protocol and ring registers of TBE
 .. ------------------------------------------------------------------
 
-=========================================
-TBE table-update broadcast engine: ports
-=========================================
+=========================
+TBE ports and registers
+=========================
 
 1. Overview
 ===========
@@ -355,7 +355,7 @@ Register           Bits       Field
 ``INJECT``         [22:16]    bit B, 0 to 127
 ``VERSION``        [7:0]      active version bit of pipe N
 ``VERSION``        [15:8]     marker outstanding on pipe N
-``VERSION``        [19:16]    epochs allocated and not yet freed
+``VERSION``        [20:16]    epochs allocated and not yet freed in lane 0
 ``CORRECTED``      [15:0]     single-bit errors corrected in lane N, one per read
 ``STRAY``          [15:0]     stray credits of pipe N
 ``STRAY``          [31:16]    stray egress reports of pipe N
@@ -387,10 +387,10 @@ an error, and the ingress waits for retired writes to free space.
 8.1 Resets
 ----------
 
-Each reset port is asserted asynchronously and released synchronously through
-a two-flop synchronizer of its own domain. It must be held low for at least
-three cycles of its own clock. The logic is reset two cycles after the port
-falls, and leaves reset two cycles after it rises.
+Each reset port may fall and rise at any time. Both edges pass a two-flop
+synchronizer of its own domain, so the logic is reset two cycles after the port
+falls and leaves reset two cycles after it rises. The port must be held low for
+at least three cycles of its own clock.
 
 A reset of one domain alone leaves the other running. The outcomes are listed
 below.
@@ -400,7 +400,11 @@ Event                      Outcome
 =========================  ===========================================================
 pipe reset                 staged records and epochs dropped, credits back to
                            ``LINK_CREDITS``, versions to 0, sticky errors and counters
-                           cleared, ``wr_ready`` and every link and marker output low
+                           cleared, ``INJECT`` disarmed, ``wr_ready`` and every link and
+                           marker output low
+credit or egress report    ignored and not counted
+while the pipe domain is
+in reset
 pipe reset, ring access    the reply is sent with the lost bit set, and the access
 to a pipe register in      counts in ``RING_STATUS``. It may or may not have taken
 flight                     effect, and it is never done twice
