@@ -191,6 +191,7 @@ tapcell \
   -tapcell_master $tap_master \
   -endcap_master  $tap_master \
   -halo_width_x   $sram_halo_x \
-  -halo_width_y   $sram_halo_y
+  -halo_width_y   $sram_halo_y \
+  -row_min_width  $row_min_width
 
 write_db $flow_build/1_floorplan.odb

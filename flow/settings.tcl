@@ -24,6 +24,10 @@ set sram_halo_y         1.08
 # Kit tap distance
 set tap_distance        25.0
 
+# Row pieces narrower than this are dropped, which removes the slivers
+# between the interleaved SRAMs. Every lane strip is wider.
+set row_min_width       10.0
+
 # Commit controller region above the interleave band
 set commit_region_height 12.0
 set commit_instances     {^u_commit[./]}
@@ -65,6 +69,14 @@ set m9_strap_width      1.6
 set m9_strap_spacing    1.6
 set m9_strap_pitch      20.0
 set m9_strap_offset     4.0
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+# Spreads cells to 60% in each bin, which leaves room for repair and
+# for the larger cells of a later kit update.
+set place_density       0.60
 
 # ------------------------------------------------------------------
 # Scan
