@@ -45,16 +45,20 @@ set_clock_gating_check -setup 0 -hold 0
 # Asynchronous resets
 # ==================================================================
 
-# rst_pipe_n falls at any time and reaches only the pipe reset
-# synchronizer. Its wire is bounded to one pipe period.
+# Each raw reset falls at any time and reaches only its own domain's
+# reset synchronizer. The zero input delay gives the timer a start point
+# for the bound below, and the bound is one pipe period for both resets.
+set_input_delay 0 -clock clk_pipe [get_ports rst_pipe_n]
+set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
+
+# rst_pipe_n is asynchronous, so its wire is bounded instead of timed.
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_pipe_n]
-# Hold is meaningless for an input with no launching clock.
+# An asynchronous input has no hold requirement.
 set_false_path -hold -from [get_ports rst_pipe_n]
 
-# rst_ring_n likewise reaches only the ring reset synchronizer, bounded
-# to one pipe period as every other crossing is.
+# rst_ring_n is asynchronous, so its wire is bounded instead of timed.
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_ring_n]
-# Hold is meaningless for an input with no launching clock.
+# An asynchronous input has no hold requirement.
 set_false_path -hold -from [get_ports rst_ring_n]
 
 # ==================================================================
