@@ -34,7 +34,7 @@ module tbe_epoch_tracker #(
   output logic                                  next_has_records,
 
   // state
-  output logic [$clog2(OUTSTANDING_EPOCHS)-1:0] head_slot,
+  output logic [$clog2(OUTSTANDING_EPOCHS)-1:0] undrained_slot,
   output logic                                  shadow_done,
   output logic                                  lane_full,
   output logic                                  epoch_slot_free,
@@ -61,20 +61,23 @@ module tbe_epoch_tracker #(
   // Slot pointers
   // ---------------------------------------------------------------
 
-  // The tail is the oldest allocated epoch, the head the oldest one
+  // The tail is the oldest allocated epoch, and the head the oldest one
   // whose marker has not been reported at egress.
-  slot_t       allocate_slot;
-  slot_t       open_slot;
-  slot_t       tail_slot;
-  logic [4:0]  slots_in_use;
+  slot_t                         allocate_slot;
+  slot_t                         open_slot;
+  slot_t                         tail_slot;
+  slot_t                         head_slot;
+  logic [4:0]                    slots_in_use;
 
-  logic        slot_valid   [OUTSTANDING_EPOCHS];
-  logic        slot_closed  [OUTSTANDING_EPOCHS];
-  logic        slot_drained [OUTSTANDING_EPOCHS];
-  logic [8:0]  slot_count   [OUTSTANDING_EPOCHS];
+  logic                          slot_valid   [OUTSTANDING_EPOCHS];
+  logic                          slot_closed  [OUTSTANDING_EPOCHS];
+  logic                          slot_drained [OUTSTANDING_EPOCHS];
+  logic [8:0]                    slot_count   [OUTSTANDING_EPOCHS];
+  logic [OUTSTANDING_EPOCHS-1:0] slot_has_records;
 
-  logic [8:0]  shadow_sent_count;
-  logic [8:0]  retired_count;
+  logic [8:0]                    open_count_next;
+  logic [8:0]                    shadow_sent_count;
+  logic [8:0]                    retired_count;
 
   // ---------------------------------------------------------------
   // Events
@@ -94,6 +97,9 @@ module tbe_epoch_tracker #(
   // An empty epoch is freed as soon as its marker is reported.
   assign free_tail      = slot_valid[tail_slot] & slot_drained[tail_slot]
                           & (retired_count == slot_count[tail_slot]);
+
+  // Only the open epoch grows, so its slot shares one incrementer.
+  assign open_count_next = slot_count[open_slot] + 9'(record_valid & record_write);
 
   // ---------------------------------------------------------------
   // Slot entries
@@ -140,7 +146,7 @@ module tbe_epoch_tracker #(
         end
         if (append_here) begin
           closed <= closed | record_eoe;
-          count  <= count + 9'(record_write);
+          count  <= open_count_next;
         end
         if (drain_here) begin
           drained <= 1'b1;
@@ -148,10 +154,11 @@ module tbe_epoch_tracker #(
       end
     end
 
-    assign slot_valid[slot]   = valid;
-    assign slot_closed[slot]  = closed;
-    assign slot_drained[slot] = drained;
-    assign slot_count[slot]   = count;
+    assign slot_valid[slot]       = valid;
+    assign slot_closed[slot]      = closed;
+    assign slot_drained[slot]     = drained;
+    assign slot_count[slot]       = count;
+    assign slot_has_records[slot] = count != 9'd0;
   end
 
   // ---------------------------------------------------------------
@@ -160,13 +167,11 @@ module tbe_epoch_tracker #(
 
   logic [8:0]  occupancy_next;
   logic [4:0]  slots_in_use_next;
-  logic [8:0]  open_count_next;
   logic        open_epoch_full_next;
 
   assign occupancy_next    = occupancy + 9'(record_valid & record_write) - 9'(retire_acknowledged);
   assign slots_in_use_next = slots_in_use + 5'(allocate) - 5'(free_tail);
 
-  assign open_count_next      = slot_count[open_slot] + 9'(record_valid & record_write);
   assign open_epoch_full_next = ~allocate & ~slot_closed[open_slot] & ~(record_valid & record_eoe)
                                 & (open_count_next == 9'd256);
 
@@ -250,11 +255,15 @@ module tbe_epoch_tracker #(
 
   slot_t cursor_next_slot;
 
+  // A report registered at the port releases the link in the same cycle,
+  // so the first retired write leaves one cycle after the report is taken.
+  assign undrained_slot   = drain ? slot_after(head_slot) : head_slot;
+
   assign cursor_next_slot = slot_after(cursor_slot);
   assign cursor_count     = slot_count[cursor_slot];
   assign cursor_closed    = slot_closed[cursor_slot];
   assign cursor_has_next  = cursor_next_slot != allocate_slot;
-  assign next_has_records = slot_count[cursor_next_slot] != 9'd0;
+  assign next_has_records = slot_has_records[cursor_next_slot];
   assign epochs_in_use    = slots_in_use;
 
 endmodule

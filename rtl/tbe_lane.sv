@@ -140,7 +140,8 @@ module tbe_lane #(
   assign inject_write_made  = inject_armed & ~inject_on_retire_q & record_valid & record_write;
   assign inject_retire_made = inject_armed & inject_on_retire_q & issue_valid & issue_retire;
 
-  // A new arm replaces an injection that is made in the same cycle.
+  // An injection made in the cycle of a new arm uses the old bits, and the
+  // new arm stays armed.
   always_ff @(posedge clk) begin
     if (reset) begin
       inject_armed <= 1'b0;
@@ -196,7 +197,7 @@ module tbe_lane #(
   logic                cursor_closed;
   logic                cursor_has_next;
   logic                next_has_records;
-  slot_t               head_slot;
+  slot_t               undrained_slot;
   logic                send;
   logic                shadow_sent;
   logic                link_idle;
@@ -224,7 +225,7 @@ module tbe_lane #(
     .cursor_closed       (cursor_closed),
     .cursor_has_next     (cursor_has_next),
     .next_has_records    (next_has_records),
-    .head_slot           (head_slot),
+    .undrained_slot      (undrained_slot),
     .shadow_done         (shadow_done),
     .lane_full           (lane_full),
     .epoch_slot_free     (epoch_slot_free),
@@ -431,14 +432,14 @@ module tbe_lane #(
   // Link
   // ---------------------------------------------------------------
 
-  // A shadow write leaves in the head epoch, a retired write once the
-  // egress report has moved the head past its epoch. Empty epochs can put
-  // a shadow write several epochs ahead of the head, so the whole slot
-  // number is compared.
+  // A shadow write leaves in the oldest undrained epoch, a retired write
+  // once the egress report has moved past its epoch. Empty epochs can put
+  // a shadow write several epochs ahead, so the whole slot number is
+  // compared.
   logic credit_available;
   logic epoch_ready;
 
-  assign epoch_ready = (head.slot == head_slot) != head.retire;
+  assign epoch_ready = (head.slot == undrained_slot) != head.retire;
   assign send        = head_valid & ~head.bad & epoch_ready & credit_available;
   assign shadow_sent = send & ~head.retire;
 
