@@ -23,6 +23,11 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
+# Its setup and hold margins grow by 10% alike, so the early derate on the
+# checks is above one: 50 ps of hold is timed as 55 ps.
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeram_256x128]
+
 # ==================================================================
 # Drive and load at the ports
 # ==================================================================
