@@ -172,12 +172,56 @@ odb::dbBox_create $region \
   [expr {round($commit_lx * $dbu)}] [expr {round($commit_ly * $dbu)}] \
   [expr {round($commit_ux * $dbu)}] [expr {round($commit_uy * $dbu)}]
 set group [odb::dbGroup_create $region commit_group]
-set commit_count 0
+
+# Synthesis flattens the controller and renames its gates, so the region
+# takes its named registers and every gate whose loads all lie in it.
+set queue {}
 foreach inst [$block getInsts] {
   if {[regexp $commit_instances [$inst getName]]} {
-    $group addInst $inst
-    incr commit_count
+    set in_commit([$inst getName]) 1
+    lappend queue $inst
   }
+}
+while {[llength $queue] > 0} {
+  set inst  [lindex $queue end]
+  set queue [lreplace $queue end end]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      set candidate [$driver getInst]
+      if {![$driver isOutputSignal] || [info exists in_commit([$candidate getName])]} {
+        continue
+      }
+      if {[[$candidate getMaster] isBlock] || [$candidate findITerm CLK] ne "NULL"} {
+        continue
+      }
+      set inside 1
+      foreach output [$candidate getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        if {[llength [[$output getNet] getBTerms]] > 0} {
+          set inside 0
+        }
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal] && ![info exists in_commit([[$load getInst] getName])]} {
+            set inside 0
+          }
+        }
+      }
+      if {$inside} {
+        set in_commit([$candidate getName]) 1
+        lappend queue $candidate
+      }
+    }
+  }
+}
+set commit_count 0
+foreach name [array names in_commit] {
+  $group addInst [$block findInst $name]
+  incr commit_count
 }
 puts [format "floorplan: commit region %.2f %.2f %.2f %.2f with %d cells" \
   $commit_lx $commit_ly $commit_ux $commit_uy $commit_count]

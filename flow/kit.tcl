@@ -69,7 +69,7 @@ proc load_stage {odb} {
 # Cells that the repair steps must not bring in: plain flops without a
 # scan twin, scan flops outside the swap, latches and clock gates.
 proc set_flow_dont_use {} {
-  set_dont_use {DFFHQx4_* DFFLQ* DFFASR* SDF* ICG* DHL* DLL* TAPCELL* FILLER* DECAP*}
+  set_dont_use {DFFHQx4_* DFFLQ* DFFASR* SDF* ICG* DHL* DLL*}
 }
 
 # Scan twin of a plain flip-flop, or an empty string

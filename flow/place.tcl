@@ -22,7 +22,10 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 buffer_ports
 repair_design
-repair_timing -setup
+
+# Sign-off wants a buffer at every switching port, and setup repair would
+# otherwise take out the port buffers on the bus.
+repair_timing -setup -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 
