@@ -357,7 +357,7 @@ proc scan_successors {net} {
   set found {}
   set nets [list $net]
   set seen {}
-  while {[llength $nets] > 0 && [llength $seen] < 64} {
+  while {[llength $nets] > 0 && [llength $seen] < 5000} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
     if {$net eq "NULL" || [$net getName] in $seen} {
