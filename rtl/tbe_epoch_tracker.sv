@@ -28,10 +28,12 @@ module tbe_epoch_tracker #(
 
   // read cursor lookup
   input  logic [$clog2(OUTSTANDING_EPOCHS)-1:0] cursor_slot,
-  output logic [8:0]                            cursor_count,
   output logic                                  cursor_closed,
+  output logic                                  cursor_written,
   output logic                                  cursor_has_next,
+  output logic [8:0]                            next_count,
   output logic                                  next_has_records,
+  output logic                                  next_written,
 
   // state
   output logic [$clog2(OUTSTANDING_EPOCHS)-1:0] undrained_slot,
@@ -254,16 +256,21 @@ module tbe_epoch_tracker #(
   // ---------------------------------------------------------------
 
   slot_t cursor_next_slot;
+  slot_t write_slot;
 
   // A report registered at the port releases the link in the same cycle,
   // so the first retired write leaves one cycle after the report is taken.
   assign undrained_slot   = drain ? slot_after(head_slot) : head_slot;
 
   assign cursor_next_slot = slot_after(cursor_slot);
-  assign cursor_count     = slot_count[cursor_slot];
+  assign write_slot       = record_open ? allocate_slot : open_slot;
+
   assign cursor_closed    = slot_closed[cursor_slot];
+  assign cursor_written   = record_valid & record_write & (write_slot == cursor_slot);
   assign cursor_has_next  = cursor_next_slot != allocate_slot;
+  assign next_count       = slot_count[cursor_next_slot];
   assign next_has_records = slot_has_records[cursor_next_slot];
+  assign next_written     = record_valid & record_write & (write_slot == cursor_next_slot);
   assign epochs_in_use    = slots_in_use;
 
 endmodule

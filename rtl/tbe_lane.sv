@@ -193,10 +193,12 @@ module tbe_lane #(
   // ---------------------------------------------------------------
 
   slot_t               cursor_slot;
-  logic [8:0]          cursor_count;
   logic                cursor_closed;
+  logic                cursor_written;
   logic                cursor_has_next;
+  logic [8:0]          next_count;
   logic                next_has_records;
+  logic                next_written;
   slot_t               undrained_slot;
   logic                send;
   logic                shadow_sent;
@@ -221,10 +223,12 @@ module tbe_lane #(
     .egress_valid        (egress_valid_q),
     .egress_version      (egress_version_q),
     .cursor_slot         (cursor_slot),
-    .cursor_count        (cursor_count),
     .cursor_closed       (cursor_closed),
+    .cursor_written      (cursor_written),
     .cursor_has_next     (cursor_has_next),
+    .next_count          (next_count),
     .next_has_records    (next_has_records),
+    .next_written        (next_written),
     .undrained_slot      (undrained_slot),
     .shadow_done         (shadow_done),
     .lane_full           (lane_full),
@@ -243,11 +247,14 @@ module tbe_lane #(
 
   // Reads follow the link order S(N), R(N), S(N+1). Shadow and retired
   // reads each walk the SRAM in order, so two pointers suffice. The ninth
-  // bit tells a full buffer from an empty one.
+  // bit tells a full buffer from an empty one. The cursor epoch's records
+  // still to be read for the shadow write are counted here, and not
+  // compared with the tracker's count, to keep the slot multiplexer off
+  // the SRAM address path.
   logic                   cursor_retire;
   logic [8:0]             shadow_pointer;
   logic [8:0]             retire_pointer;
-  logic [8:0]             shadow_reads;
+  logic [8:0]             shadow_pending;
   logic [ReserveBits-1:0] reserved;
 
   logic                   shadow_more;
@@ -262,17 +269,18 @@ module tbe_lane #(
   slot_t                  read_slot;
   logic [7:0]             read_address;
 
-  assign shadow_more     = shadow_reads != cursor_count;
+  assign shadow_more     = shadow_pending != 9'd0;
   assign retire_more     = retire_pointer != shadow_pointer;
   assign shadow_complete = cursor_closed & ~shadow_more;
   assign epoch_complete  = ~retire_more & (cursor_retire | shadow_complete);
   assign advance         = epoch_complete & cursor_has_next;
 
   // Reads are reserved against the buffer plus the read register, which
-  // holds its record while the buffer is full. A buffer entry that leaves
-  // in this cycle can take the read.
+  // holds its record while the buffer is full. An entry leaving in this
+  // cycle frees its place only for the next read slot, to keep the link
+  // gate off the SRAM address path.
   assign read_allowed = ~write_record & ~uncorrectable
-                        & ((reserved != ReserveBits'(Capacity)) | send);
+                        & (reserved != ReserveBits'(Capacity));
 
   assign read_shadow  = read_allowed & (~cursor_retire & shadow_more | advance & next_has_records);
   assign read_retire  = read_allowed & retire_more & (cursor_retire | shadow_complete);
@@ -286,18 +294,18 @@ module tbe_lane #(
       cursor_retire  <= 1'b0;
       shadow_pointer <= '0;
       retire_pointer <= '0;
-      shadow_reads   <= '0;
+      shadow_pending <= '0;
       reserved       <= '0;
     end else begin
       if (advance) begin
-        cursor_slot   <= read_slot;
-        cursor_retire <= 1'b0;
-        shadow_reads  <= 9'(read_shadow);
+        cursor_slot    <= read_slot;
+        cursor_retire  <= 1'b0;
+        shadow_pending <= next_count + 9'(next_written) - 9'(read_shadow);
       end else begin
         if (shadow_complete & retire_more) begin
           cursor_retire <= 1'b1;
         end
-        shadow_reads <= shadow_reads + 9'(read_shadow);
+        shadow_pending <= shadow_pending + 9'(cursor_written) - 9'(read_shadow);
       end
       shadow_pointer <= shadow_pointer + 9'(read_shadow);
       retire_pointer <= retire_pointer + 9'(read_retire);
@@ -335,7 +343,6 @@ module tbe_lane #(
   // Read register and decoder
   // ---------------------------------------------------------------
 
-  slot_t         issue_slot;
   logic          read_valid;
   logic          read_retire_q;
   slot_t         read_slot_q;
@@ -352,12 +359,10 @@ module tbe_lane #(
     if (reset) begin
       issue_valid   <= 1'b0;
       issue_retire  <= 1'b0;
-      issue_slot    <= '0;
       read_valid    <= 1'b0;
     end else begin
       issue_valid   <= read_issue;
       issue_retire  <= read_retire;
-      issue_slot    <= read_slot;
       read_valid    <= issue_valid | read_valid & ~push;
     end
   end
@@ -369,11 +374,12 @@ module tbe_lane #(
     .gated_clk   (read_clk)
   );
 
-  // The reservation never issues a read while the register holds.
+  // The reservation never issues a read while the register holds. The
+  // cursor has already moved to the slot of the read issued last cycle.
   always_ff @(posedge read_clk) begin
     read_word     <= sram_read_data ^ retire_flip;
     read_retire_q <= issue_retire;
-    read_slot_q   <= issue_slot;
+    read_slot_q   <= cursor_slot;
   end
 
   tbe_secded_decode u_decode (
