@@ -78,4 +78,9 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/tbe.v
 	@cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep -h 'Verdict' eqcheck.out || tail -n 20 eqcheck.out; exit $$status
 
+# Netlist of a layout stage, for the equivalence checker
+%.netlist.v: %.odb tools/placed_netlist.tcl
+	@LAYOUT_DB=$< LAYOUT_NETLIST=$@ $(PNR) tools/placed_netlist.tcl > $@.log 2>&1 \
+	  || { tail -n 20 $@.log; exit 1; }
+
 .PHONY: synth equiv
