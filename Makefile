@@ -16,3 +16,58 @@ include flow/flow.mk
 include model/model.mk
 
 .PHONY: help
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+
+CI_BUILD   := $(BUILD)/ci
+PLACED_DEF  = $(FLOW_BUILD)/6_place.def
+
+# Sign-off checks of every landing. Mutants join once the bench passes:
+# make test CI_SIGNOFF_ONLY=lock,design,bench,mutants
+CI_SIGNOFF_ONLY ?= lock,design,bench
+
+FLOW_CHECK_ENV = $(FLOW_ENV) PLACED_DEF=$(PLACED_DEF) FLOW_LOGS=$(FLOW_BUILD)/logs
+
+test: ci-signoff flow-check flow-check-bad placed-equiv early-signoff floorplan-check floorplan-check-bad
+	@echo "test: passed"
+
+ci-signoff:
+	@mkdir -p $(CI_BUILD)
+	signoff run signoff/tbe.toml --only $(CI_SIGNOFF_ONLY) --out $(CI_BUILD)/signoff \
+	  > $(CI_BUILD)/signoff.log 2>&1; status=$$?; tail -n 12 $(CI_BUILD)/signoff.log; exit $$status
+
+# Unmatched constraints, unconstrained endpoints, illegal macros and open
+# supplies in the placed design and its stage logs
+flow-check: $(FLOW_BUILD)/6_place.odb
+	@mkdir -p $(CI_BUILD)
+	$(FLOW_CHECK_ENV) $(PNR) checks/flow_check.tcl > $(CI_BUILD)/flow_check.log 2>&1; \
+	  status=$$?; grep -E '^FAIL|^      |passed,' $(CI_BUILD)/flow_check.log; exit $$status
+
+# One bad input per fault that the flow check must reject
+define flow_check_must_fail
+	@if $(FLOW_CHECK_ENV) $(2) $(PNR) checks/flow_check.tcl > $(CI_BUILD)/flow_check_$(1).log 2>&1; then \
+	  echo "flow check passed the bad case $(1)"; exit 1; fi
+	@grep -E '^FAIL  $(3)' $(CI_BUILD)/flow_check_$(1).log
+endef
+
+flow-check-bad: $(FLOW_BUILD)/6_place.odb
+	@mkdir -p $(CI_BUILD)
+	$(call flow_check_must_fail,unmatched,FUNC_SDC=tests/cases/flow_unmatched_constraint.sdc,constraints:)
+	$(call flow_check_must_fail,unconstrained,FUNC_SDC=tests/cases/flow_unconstrained_output.sdc,timing setup:)
+	sed -f tests/cases/flow_sram_off_core.sed $(PLACED_DEF) > $(CI_BUILD)/sram_off_core.def
+	$(call flow_check_must_fail,off_core,PLACED_DEF=$(CI_BUILD)/sram_off_core.def,u_lane0.u_sram.u_ram lies inside the core)
+	sed -f tests/cases/flow_open_supply.sed $(PLACED_DEF) > $(CI_BUILD)/open_supply.def
+	$(call flow_check_must_fail,open_supply,PLACED_DEF=$(CI_BUILD)/open_supply.def,supplies:)
+
+# The last netlist of the CI flow against the RTL
+placed-equiv: $(FLOW_BUILD)/6_place.netlist.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$< EQUIV_DIR=$(CI_BUILD)/equiv
+
+early-signoff: $(FLOW_BUILD)/6_place.odb
+	@mkdir -p $(CI_BUILD)
+	signoff run signoff/tbe.toml --early $(PLACED_DEF) --out $(CI_BUILD)/early \
+	  > $(CI_BUILD)/early.log 2>&1; status=$$?; tail -n 12 $(CI_BUILD)/early.log; exit $$status
+
+.PHONY: test ci-signoff flow-check flow-check-bad placed-equiv early-signoff
