@@ -207,6 +207,8 @@ module tbe_epoch_tracker #(
     end
   end
 
+  assign epochs_in_use = slots_in_use;
+
   // ---------------------------------------------------------------
   // Acknowledgement counts
   // ---------------------------------------------------------------
@@ -226,6 +228,10 @@ module tbe_epoch_tracker #(
   // ---------------------------------------------------------------
 
   logic shadow_done_next;
+
+  // A report registered at the port releases the link in the same cycle,
+  // so the first retired write leaves one cycle after the report is taken.
+  assign undrained_slot = drain ? slot_after(head_slot) : head_slot;
 
   // The head epoch has every shadow write sent and, with the link idle,
   // every earlier write acknowledged.
@@ -258,10 +264,6 @@ module tbe_epoch_tracker #(
   slot_t cursor_next_slot;
   slot_t write_slot;
 
-  // A report registered at the port releases the link in the same cycle,
-  // so the first retired write leaves one cycle after the report is taken.
-  assign undrained_slot   = drain ? slot_after(head_slot) : head_slot;
-
   assign cursor_next_slot = slot_after(cursor_slot);
   assign write_slot       = record_open ? allocate_slot : open_slot;
 
@@ -271,6 +273,5 @@ module tbe_epoch_tracker #(
   assign next_count       = slot_count[cursor_next_slot];
   assign next_has_records = slot_has_records[cursor_next_slot];
   assign next_written     = record_valid & record_write & (write_slot == cursor_next_slot);
-  assign epochs_in_use    = slots_in_use;
 
 endmodule

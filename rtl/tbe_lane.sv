@@ -246,11 +246,10 @@ module tbe_lane #(
   // ---------------------------------------------------------------
 
   // Reads follow the link order S(N), R(N), S(N+1). Shadow and retired
-  // reads each walk the SRAM in order, so two pointers suffice. The ninth
-  // bit tells a full buffer from an empty one. The cursor epoch's records
-  // still to be read for the shadow write are counted here, and not
-  // compared with the tracker's count, to keep the slot multiplexer off
-  // the SRAM address path.
+  // reads each walk the SRAM in order, so two pointers suffice, and their
+  // ninth bit tells 256 staged records from none. The records of the
+  // cursor epoch still waiting for a shadow read are counted here, which
+  // keeps the tracker's slot multiplexer off the SRAM address path.
   logic                   cursor_retire;
   logic [8:0]             shadow_pointer;
   logic [8:0]             retire_pointer;
