@@ -31,6 +31,7 @@ module tbe_epoch_tracker #(
   output logic                                  cursor_closed,
   output logic                                  cursor_written,
   output logic                                  cursor_has_next,
+  output logic [$clog2(OUTSTANDING_EPOCHS)-1:0] cursor_next_slot,
   output logic [8:0]                            next_count,
   output logic                                  next_has_records,
   output logic                                  next_written,
@@ -261,7 +262,6 @@ module tbe_epoch_tracker #(
   // Read cursor lookup
   // ---------------------------------------------------------------
 
-  slot_t cursor_next_slot;
   slot_t write_slot;
 
   assign cursor_next_slot = slot_after(cursor_slot);

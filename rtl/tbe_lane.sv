@@ -63,13 +63,6 @@ module tbe_lane #(
 
   typedef logic [SlotBits-1:0] slot_t;
 
-  function automatic slot_t slot_after(slot_t slot);
-    if (slot == slot_t'(OUTSTANDING_EPOCHS - 1)) begin
-      return '0;
-    end
-    return slot + slot_t'(1);
-  endfunction
-
   typedef struct packed {
     logic        bad;
     slot_t       slot;
@@ -196,6 +189,7 @@ module tbe_lane #(
   logic                cursor_closed;
   logic                cursor_written;
   logic                cursor_has_next;
+  slot_t               cursor_next_slot;
   logic [8:0]          next_count;
   logic                next_has_records;
   logic                next_written;
@@ -226,6 +220,7 @@ module tbe_lane #(
     .cursor_closed       (cursor_closed),
     .cursor_written      (cursor_written),
     .cursor_has_next     (cursor_has_next),
+    .cursor_next_slot    (cursor_next_slot),
     .next_count          (next_count),
     .next_has_records    (next_has_records),
     .next_written        (next_written),
@@ -284,7 +279,7 @@ module tbe_lane #(
   assign read_shadow  = read_allowed & (~cursor_retire & shadow_more | advance & next_has_records);
   assign read_retire  = read_allowed & retire_more & (cursor_retire | shadow_complete);
   assign read_issue   = read_shadow | read_retire;
-  assign read_slot    = advance ? slot_after(cursor_slot) : cursor_slot;
+  assign read_slot    = advance ? cursor_next_slot : cursor_slot;
   assign read_address = read_retire ? retire_pointer[7:0] : shadow_pointer[7:0];
 
   always_ff @(posedge clk) begin
