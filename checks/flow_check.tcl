@@ -33,7 +33,7 @@ set unmatched_pattern {^\[WARNING STA-[0-9]+\] .*(?:not found|does nothing).*}
 # Stage logs
 # ==================================================================
 
-set logs [lsort [glob -nocomplain $log_dir/*.log]]
+set logs [lsort [glob -nocomplain $log_dir/\[0-9\]_*.log]]
 verdict {[llength $logs] > 0} "stage logs found in $log_dir: [llength $logs]"
 foreach log $logs {
   set channel [open $log]
