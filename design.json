@@ -45,7 +45,31 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "tbe_tb",
+    "files": [
+      "tb/tbe_model.sv",
+      "tb/tbe_pipe.sv",
+      "tb/tbe_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 3,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=short_epochs +seed=2",
+      "+test=slow_drain +seed=3",
+      "+test=sparse +seed=4",
+      "+test=pipe_reset +seed=5",
+      "+test=ring_reset +seed=6",
+      "+test=stray +seed=7",
+      "+test=long_epoch +seed=8",
+      "+test=ecc +seed=9",
+      "+test=stress +seed=10",
+      "+test=ring_rules +seed=11",
+      "+test=stress +seed=12"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "tb/tbe_model.sv",
   "macros": [
