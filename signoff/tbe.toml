@@ -51,12 +51,6 @@ from   = ["rst_pipe_n", "rst_ring_n"]
 modes  = ["func"]
 reason = "each raw reset enters only its own domain's two-flop reset synchronizer"
 
-[[crossing]]
-scheme = "reset"
-from   = ["rst_pipe_n", "rst_ring_n"]
-modes  = ["shift"]
-reason = "in shift the reset synchronizers stay as in functional mode wherever they are not on a chain"
-
 # Ring register access, ring to pipe: request and reset-notice levels
 [[crossing]]
 scheme = "synchroniser"
