@@ -1,0 +1,204 @@
+# ------------------------------------------------------------------
+# cts.tcl    clock trees, SRAM clocks and post-tree repair
+# ------------------------------------------------------------------
+
+source flow/kit.tcl
+source flow/settings.tcl
+source flow/corners.tcl
+
+load_corners $flow_build/6_place.odb
+set_flow_dont_use
+set_routing_layers -signal [join $route_layers -]
+
+# Repair buffers long nets against crosstalk unless told otherwise, which
+# no limit of the block asks for and which costs routing tracks.
+set_signoff_parts -noise_cures 0
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ==================================================================
+# Tree settings
+# ==================================================================
+
+# The platform prices clock wires at 51 ohm/um, where the tree runs on
+# M5 at 19 ohm/um.
+set_wire_rc -clock -layer M5
+
+set tree_max_skew   30
+set tree_max_slew   48
+set sram_lead       50
+set sram_tolerance  8
+set sram_buffer     BUFx12f_ASAP7_75t_R
+set sram_tap_reach  60.0
+
+# ==================================================================
+# SRAM clock pins off the tree
+# ==================================================================
+
+# The tree builder puts every macro on one tree of its own, balanced
+# apart from the registers. The pins are taken off here and each is hung
+# on its own lane's tree once that is built.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend srams $inst
+    [$inst findITerm clk] disconnect
+  }
+}
+
+# ==================================================================
+# Clock trees
+# ==================================================================
+
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew $tree_max_skew -max_slew $tree_max_slew
+report_cts
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ==================================================================
+# SRAM clocks
+# ==================================================================
+
+# Nets of the pipe clock ahead of every clock gate
+proc ungated_clock_nets {port} {
+  set nets {}
+  set queue [list [[$::block findBTerm $port] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set pipe_tree [ungated_clock_nets clk_pipe]
+
+# Each SRAM gets a buffer of its own at its clock pin, fed from the
+# ungated tree net whose arrival puts the pin sram_lead ahead of the mean
+# arrival at its lane's registers. Nets are tried from the nearest
+# arrival until one lands within the tolerance.
+foreach sram $srams {
+  regexp {u_lane([0-9]+)[./]} [$sram getName] -> lane
+  set clock_pin [$sram findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+
+  set target [expr {[lane_latency $lane slow] - $sram_lead}]
+
+  set name  sram_clock_$lane
+  set sram_net [odb::dbNet_create $block $name]
+  $clock_pin connect $sram_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] $name]
+  $buffer setLocation [expr {round($pin_x - 2.0 * $dbu)}] [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $sram_net
+  set buffer_input [$buffer findITerm A]
+
+  set candidates {}
+  foreach net $pipe_tree {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set reach [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]
+    if {$reach <= $sram_tap_reach} {
+      set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      lappend candidates [list $net [mean_arrival $driver_pin slow]]
+    }
+  }
+
+  # The first try measures what the buffer and its wires add, which
+  # then ranks the rest.
+  set offset 40.0
+  set tried {}
+  set best_error 1e9
+  for {set try 0} {$try < 6} {incr try} {
+    set ranked {}
+    foreach candidate $candidates {
+      lassign $candidate net driver_arrival
+      if {$net ni $tried} {
+        lappend ranked [list [expr {abs($driver_arrival + $offset - $target)}] $net $driver_arrival]
+      }
+    }
+    lassign [lindex [lsort -real -index 0 $ranked] 0] guess_error net driver_arrival
+    lappend tried $net
+    $buffer_input disconnect
+    $buffer_input connect $net
+    estimate_parasitics -placement
+    set arrival [mean_arrival [get_pins [$sram getName]/clk] slow]
+    set offset [expr {$arrival - $driver_arrival}]
+    set error [expr {$arrival - $target}]
+    if {abs($error) < abs($best_error)} {
+      set best_error $error
+      set best_net $net
+      set best_arrival $arrival
+    }
+    if {abs($error) <= $sram_tolerance} {
+      break
+    }
+  }
+  $buffer_input disconnect
+  $buffer_input connect $best_net
+  set_dont_touch [get_cells $name]
+  set_dont_touch [get_nets $name]
+  puts [format "sram clock: lane %d SRAM %+.1f ps from its target, fed from %s" \
+    $lane $best_error [$best_net getName]]
+}
+estimate_parasitics -placement
+report_sram_clocks tree
+
+# ==================================================================
+# Scan enable
+# ==================================================================
+
+# scan_en is held by case analysis in func, so ordinary repair leaves its
+# fanout alone. It is buffered as a tree by its limits here.
+repair_design -case_ports
+
+# ==================================================================
+# Repair after the tree
+# ==================================================================
+
+read_sdc_after_tree
+estimate_parasitics -placement
+report_corners tree
+
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+# ==================================================================
+# Reports
+# ==================================================================
+
+estimate_parasitics -placement
+report_corners cts
+report_clock_spread cts
+report_sram_clocks cts
+report_clock_skew -digits 1
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 1
+report_check_types -max_slew -scenes slow -violators -digits 1
+report_limits cts
+
+write_db  $flow_build/7_cts.odb
+write_def $flow_build/7_cts.def
