@@ -1,0 +1,71 @@
+# ------------------------------------------------------------------
+# route.tcl    global route, timing repair and detailed route
+# ------------------------------------------------------------------
+
+source flow/kit.tcl
+source flow/settings.tcl
+source flow/corners.tcl
+
+load_corners $flow_build/7_cts.odb
+read_sdc_after_tree
+set_flow_dont_use
+set_signoff_parts -noise_cures 0
+
+set report_dir $flow_build/reports
+file mkdir $report_dir
+
+# ==================================================================
+# Global route
+# ==================================================================
+
+# M1 serves pin access only, and M8 and M9 hold the grid alone.
+set_routing_layers -signal [join $route_layers -] -clock M4-M7
+
+global_route \
+  -guide_file             $flow_build/8_route.guide \
+  -congestion_report_file $report_dir/congestion.rpt \
+  -verbose
+
+estimate_parasitics -global_routing
+report_corners groute
+
+# ==================================================================
+# Repair on global routes
+# ==================================================================
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 3
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_corners repaired
+
+# The kit's technology has no antenna rules, so this is a count only.
+check_antennas -report_file $report_dir/antenna_global.rpt
+
+write_db $flow_build/8_global_route.odb
+
+# ==================================================================
+# Detailed route
+# ==================================================================
+
+detailed_route \
+  -output_drc $report_dir/route_drc.rpt \
+  -verbose    1
+
+check_antennas -report_file $report_dir/antenna.rpt
+
+# ==================================================================
+# Reports
+# ==================================================================
+
+# Extraction drops the router's patches, so the database is written first.
+write_db  $flow_build/8_route.odb
+write_def $flow_build/8_route.def
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_corners route
+report_limits route
