@@ -1,0 +1,93 @@
+# ------------------------------------------------------------------
+# back.mk    clock tree, routing, final layout and hand-off views
+# ------------------------------------------------------------------
+
+SHIFT_SDC   ?= constraints/shift.sdc
+BACK_COMMON := $(FLOW_COMMON) flow/corners.tcl constraints/tbe_common.tcl
+
+# ------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------
+
+$(FLOW_BUILD)/7_cts.odb: $(call flow_stamps,flow/cts.tcl $(BACK_COMMON) $(FLOW_BUILD)/6_place.odb $(FUNC_SDC))
+	$(FLOW_ENV) $(PNR) -log $(FLOW_BUILD)/logs/7_cts.log flow/cts.tcl
+
+$(FLOW_BUILD)/8_route.odb: $(call flow_stamps,flow/route.tcl $(BACK_COMMON) $(FLOW_BUILD)/7_cts.odb $(FUNC_SDC))
+	$(FLOW_ENV) $(PNR) -log $(FLOW_BUILD)/logs/8_route.log flow/route.tcl
+
+$(FLOW_BUILD)/9_final.odb: $(call flow_stamps,flow/finish.tcl $(BACK_COMMON) $(FLOW_BUILD)/8_route.odb $(FUNC_SDC))
+	$(FLOW_ENV) $(PNR) -log $(FLOW_BUILD)/logs/9_final.log flow/finish.tcl
+
+# The DEF is written in the same session as the final database.
+$(FLOW_BUILD)/tbe_final.def: $(FLOW_BUILD)/9_final.odb
+	@test -s $@
+
+# ------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------
+
+# Standard cells from the kit's layouts. The kit has no layout of the
+# SRAM, which stays an empty cell and is checked by its LEF pins.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_TECH       := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+GDS_CELLS      := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_BUILD)/tbe_final.gds: $(call flow_stamps,flow/gds_merge.py $(FLOW_BUILD)/tbe_final.def)
+	$(KLAYOUT_PYTHON) flow/gds_merge.py --tech $(GDS_TECH) --def $(FLOW_BUILD)/tbe_final.def \
+	  --lef $(GDS_LEFS) --gds $(GDS_CELLS) --black-box fakeram_256x128 --out $@ \
+	  > $(FLOW_BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
+	@tail -n 1 $(FLOW_BUILD)/logs/gds.log
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+HANDOFF_DIR    ?= $(BUILD)/handoff
+HANDOFF_SOURCE ?= $(FLOW_BUILD)/9_final.odb
+HANDOFF_GDS    ?= $(FLOW_BUILD)/tbe_final.gds
+HANDOFF_RULES  ?= $(PLATFORM_DIR)/rcx_patterns.rules
+HANDOFF_STAMPS := $(call flow_stamps,flow/handoff.tcl $(BACK_COMMON) $(HANDOFF_SOURCE) \
+                    $(HANDOFF_RULES) $(FUNC_SDC) $(SHIFT_SDC))
+
+HANDOFF_ENV = $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SOURCE=$(HANDOFF_SOURCE) \
+              HANDOFF_RULES=$(HANDOFF_RULES) SHIFT_SDC=$(SHIFT_SDC)
+
+HANDOFF_VIEWS  := $(addprefix $(HANDOFF_DIR)/,tbe.lef tbe.v tbe.spef tbe_func.sdc tbe_shift.sdc)
+HANDOFF_MODELS := $(addprefix $(HANDOFF_DIR)/,tbe_ss.lib tbe_tt.lib tbe_ff.lib)
+
+$(HANDOFF_VIEWS) &: $(HANDOFF_STAMPS)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	$(HANDOFF_ENV) HANDOFF_PART=views $(PNR) -log $(HANDOFF_DIR)/logs/views.log flow/handoff.tcl
+
+$(HANDOFF_DIR)/tbe_%.lib: $(HANDOFF_STAMPS)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	$(HANDOFF_ENV) HANDOFF_PART=$* $(PNR) -log $(HANDOFF_DIR)/logs/model_$*.log flow/handoff.tcl
+
+$(HANDOFF_DIR)/tbe.gds: $(HANDOFF_GDS)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# The pin stage writes the order beside its database, and no later stage
+# moves a pin.
+$(HANDOFF_DIR)/pin_order.txt: $(FLOW_BUILD)/2_pins.odb
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_BUILD)/pin_order.txt $@
+
+# ------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------
+
+cts: $(FLOW_BUILD)/7_cts.odb
+
+route: $(FLOW_BUILD)/8_route.odb
+
+finish: $(FLOW_BUILD)/9_final.odb
+
+gds: $(FLOW_BUILD)/tbe_final.gds
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODELS) $(HANDOFF_DIR)/tbe.gds $(HANDOFF_DIR)/pin_order.txt
+
+.PHONY: cts route finish gds handoff
