@@ -234,9 +234,10 @@ module tbe_epoch_tracker #(
   // so the first retired write leaves one cycle after the report is taken.
   assign undrained_slot = drain ? slot_after(head_slot) : head_slot;
 
-  // The head epoch has every shadow write sent and, with the link idle,
-  // every earlier write acknowledged.
-  assign shadow_done_next = slot_valid[head_slot] & ~slot_drained[head_slot] & slot_closed[head_slot]
+  // The head epoch is closed and has every shadow write sent, and with the
+  // link idle every earlier write is acknowledged. A slot is closed and
+  // not drained only while it is allocated.
+  assign shadow_done_next = slot_closed[head_slot] & ~slot_drained[head_slot]
                             & (shadow_sent_count == slot_count[head_slot])
                             & link_idle & ~marker_outstanding & ~marker_valid;
 
