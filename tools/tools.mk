@@ -11,6 +11,11 @@ SYNTH  = gatesyn
 # Simulation
 SIM    = poppy
 
+# Four-state simulation of a bench: $(call simulate,TOP,FILES,LIBRARY FILES,DEFINES,INCLUDE DIRS,PLUSARGS)
+# Library files only give modules, and a netlist runs without its cells' specify blocks.
+simulate = $(SIM) sim --threads $(THREADS) --seed 1 -nospecify --top $(1) \
+             $(2) $(addprefix -v ,$(3)) $(addprefix +define+,$(4)) $(addprefix -I ,$(5)) $(6)
+
 # Equivalence
 EQUIV  = eqcheck
 
