@@ -36,19 +36,15 @@ module tbe_ring_node #(
   // Input register
   // ------------------------------------------------------------------
 
+  // The valid bit has no reset, so that an idle cycle at the port in the
+  // last cycle of a reset counts for alignment and a frame can start in the
+  // first cycle after it.
   logic        in_valid;
   logic [31:0] in_data;
 
   always_ff @(posedge clk_ring) begin
-    if (reset_ring) begin
-      in_valid <= 1'b0;
-    end else begin
-      in_valid <= ring_in_valid;
-    end
-  end
-
-  always_ff @(posedge clk_ring) begin
-    in_data <= ring_in_data;
+    in_valid <= ring_in_valid;
+    in_data  <= ring_in_data;
   end
 
   // ------------------------------------------------------------------
@@ -56,7 +52,7 @@ module tbe_ring_node #(
   // ------------------------------------------------------------------
 
   // Words are ignored after reset until an idle cycle marks a frame
-  // boundary, and frame position then alternates on every valid word.
+  // boundary. Frame position then alternates on every valid word.
   logic aligned;
   logic second_word;
 
