@@ -1148,7 +1148,7 @@ module tbe_tb;
 
     // Shortest reset at every offset into a pipe-register access
     lost_before = lost_seen;
-    for (int offset = 0; offset < 12; offset++) begin
+    for (int offset = 0; offset < 40; offset++) begin
       reply_t      reply;
       bit          answered;
       bit          write = offset % 2;
@@ -1162,7 +1162,7 @@ module tbe_tb;
       fork
         ring_wait_reply(REPLY_TIMEOUT, reply, answered);
         begin
-          pipe_wait(offset * 3);
+          pipe_wait(offset);
           pipe_reset_pulse(3);
         end
       join
@@ -1177,7 +1177,7 @@ module tbe_tb;
       if (!write && !reply.command[28] && reply.data !== commits_before && reply.data !== 32'd0) begin
         report_error($sformatf("COMMITS read %h across a pipe reset", reply.data));
       end
-      $display("pipe reset %0d pipe cycles into a %s: reply %s", offset * 3, write ? "write" : "read",
+      $display("pipe reset %0d pipe cycles into a %s: reply %s", offset, write ? "write" : "read",
                reply.command[28] ? "lost" : "done");
       if (write) begin
         read_register(REG_INJECT, value);
@@ -1188,7 +1188,7 @@ module tbe_tb;
       end
     end
     if (lost_seen == lost_before) begin
-      report_error("no access was reported lost across twelve pipe resets");
+      report_error("no access was reported lost across forty pipe resets");
     end
 
     // A ring access in the first cycle after the reset ends
@@ -1225,6 +1225,23 @@ module tbe_tb;
       report_error("reply to a ring access cut by a ring reset");
     end
     expect_register(REG_SCRATCH, 32'd0);
+
+    // Words that run on past the end of a reset are ignored until the node
+    // has seen an idle cycle. Whether they count in RING_STATUS is left open.
+    fork
+      ring_reset_pulse(3);
+      for (int cycle = 0; cycle < 8; cycle++) begin
+        ring_drive(1, command_word(0, RING_NODE_ID, REG_ID), 0);
+      end
+    join
+    ring_idle(20);
+    if (replies.size() > 0) begin
+      report_error("reply to words that ran on past a ring reset");
+      replies.delete();
+    end
+    read_register(REG_RING_STATUS, value);
+    model.ring_dropped = value[15:0];
+    $display("words run on past a ring reset: RING_STATUS reads %h", value);
 
     // Reset during a pipe-register access; then an access in the first
     // cycle after the reset ends
@@ -1267,10 +1284,10 @@ module tbe_tb;
     end
     wait_quiescent();
 
-    pipes[2].stray_credits_wanted = 3;
-    pipes[5].stray_credits_wanted = 1;
-    pipes[1].stray_reports_wanted = 2;
-    pipes[6].stray_reports_wanted = 1;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      pipes[pipe].stray_credits_wanted = 1 + (pipe + seed) % 4;
+      pipes[pipe].stray_reports_wanted = 1 + (pipe + 2 * seed) % 3;
+    end
     pipe_wait(40);
     check_registers_quiescent();
 
@@ -1288,18 +1305,17 @@ module tbe_tb;
     wait_quiescent();
 
     // Egress reports with the wrong version while a marker is outstanding
-    pipes[4].set_drain_latency(60, pipe_edge);
-    send_epoch(6, 8'hFF);
-    waited = 0;
-    while (!pipes[4].marker_outstanding && waited < 20000) begin
-      @(negedge clk_pipe);
-      waited++;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      pipes[pipe].set_drain_latency(40 + 3 * pipe, pipe_edge);
+      pipes[pipe].stray_report_wrong_version = 1;
+      pipes[pipe].stray_reports_wanted       = 1 + pipe % 3;
     end
-    pipes[4].stray_report_wrong_version = 1;
-    pipes[4].stray_reports_wanted       = 3;
+    send_epoch(6, 8'hFF);
     wait_quiescent();
-    pipes[4].stray_report_wrong_version = 0;
-    pipes[4].set_drain_latency(1, pipe_edge);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      pipes[pipe].stray_report_wrong_version = 0;
+      pipes[pipe].set_drain_latency(1, pipe_edge);
+    end
     send_epoch(8, 8'hFF);
     wait_quiescent();
     check_registers_quiescent();
@@ -1415,45 +1431,41 @@ module tbe_tb;
     wait_quiescent();
     check_registers_quiescent();
 
-    // Double error on the write: lane 1 stops, no further marker
-    send_epoch(5, 8'hFF);
-    ingress_queue.pop_back();
-    ingress_queue.push_back(random_record(8'hFF, 1'b0));
-    wait_ingress_empty();
-    bit_a = $urandom_range(127);
-    bit_b = (bit_a + 1 + $urandom_range(125)) % 128;
-    write_register(REG_INJECT, inject_value(1, 1, 1, 0, bit_a, bit_b));
-    seq   = model.next_seq[1];
-    epoch = model.open_epoch;
-    model.expect_uncorrectable(1, seq, 0, epoch, 0);
-    send_epoch(7, 8'hFF);
-    wait_ingress_empty();
-    pipe_wait(800);
-    for (int pipe = 0; pipe < PIPES; pipe++) begin
-      if (pipe != 1 && model.get_count(model.shadow_acked, key_of(epoch, pipe)) != model.count_of(epoch, pipe)) begin
-        report_error($sformatf("pipe %0d did not finish its shadow writes beside the stopped lane", pipe));
+    // Double errors, on the write in even lanes and on the retired read in
+    // odd ones: the lane stops at the word and no later marker is injected
+    for (int lane = 0; lane < PIPES; lane++) begin
+      bit on_retire = lane % 2;
+      bit_a = $urandom_range(127);
+      bit_b = (bit_a + 1 + $urandom_range(125)) % 128;
+      if (!on_retire) begin
+        send_epoch(5, 8'hFF);
+        void'(ingress_queue.pop_back());
+        ingress_queue.push_back(random_record(8'hFF, 1'b0));
+        wait_ingress_empty();
+        write_register(REG_INJECT, inject_value(lane, 1, 1, 0, bit_a, bit_b));
+        epoch = model.open_epoch;
+      end else begin
+        write_register(REG_INJECT, inject_value(lane, 1, 1, 1, bit_a, bit_b));
+        epoch = model.last_epoch + 1;
       end
+      seq = model.next_seq[lane];
+      model.expect_uncorrectable(lane, seq, on_retire, epoch, on_retire);
+      send_epoch(7, 8'hFF);
+      send_epoch(6, 8'hFF);
+      wait_ingress_empty();
+      pipe_wait(300);
+      if (!on_retire) begin
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+          if (pipe != lane && model.get_count(model.shadow_acked, key_of(epoch, pipe)) != model.count_of(epoch, pipe)) begin
+            report_error($sformatf("pipe %0d did not finish its shadow writes beside stopped lane %0d", pipe, lane));
+          end
+        end
+      end
+      expect_register(REG_ERROR, model.error_value(), 32'h0001_FFFF);
+      ingress_queue.delete();
+      pipe_reset_pulse(4, 8);
+      wait_quiescent();
     end
-    expect_register(REG_ERROR, model.error_value(), 32'h0001_FFFF);
-    ingress_queue.delete();
-    pipe_reset_pulse(4, 8);
-    wait_quiescent();
-
-    // Double error on the retired read: lane 4 stops at that word
-    bit_a = $urandom_range(127);
-    bit_b = (bit_a + 1 + $urandom_range(125)) % 128;
-    write_register(REG_INJECT, inject_value(4, 1, 1, 1, bit_a, bit_b));
-    seq   = model.next_seq[4];
-    epoch = model.last_epoch + 1;
-    model.expect_uncorrectable(4, seq, 1, epoch, 1);
-    send_epoch(10, 8'hFF);
-    send_epoch(10, 8'hFF);
-    wait_ingress_empty();
-    pipe_wait(800);
-    expect_register(REG_ERROR, model.error_value(), 32'h0001_FFFF);
-    ingress_queue.delete();
-    pipe_reset_pulse(4, 8);
-    wait_quiescent();
     check_registers_quiescent();
   endtask
 
