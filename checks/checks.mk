@@ -85,11 +85,24 @@ reset-xcheck-rtl: $(RESET_BUILD)/rtl/registers.svh $(CELL_MODELS)
 	  $(CELL_MODELS) $(SRAM_MODEL),,$(RESET_BUILD)/rtl,) > $(RESET_BUILD)/rtl/reset_xcheck.log 2>&1; \
 	  $(call check_verdict,$(RESET_BUILD)/rtl/reset_xcheck.log,RESET XCHECK PASS)
 
+# $(call reset_netlist_run,NETLIST,FOLDER)
+reset_netlist_run = mkdir -p $(2) && \
+  timeout $(CHECK_TIMEOUT) $(call simulate,reset_xcheck_tb,tb/reset_xcheck_tb.sv $(1), \
+    $(CELL_MODELS) $(SRAM_MODEL),NETLIST,$(RESET_BUILD)/netlist,) > $(2)/reset_xcheck.log 2>&1; \
+  $(call check_verdict,$(2)/reset_xcheck.log,RESET XCHECK PASS)
+
 reset-xcheck-netlist: $(RESET_BUILD)/netlist/registers.svh $(CHECK_NETLIST) $(CELL_MODELS)
 	@echo "reset check: $(CHECK_NETLIST)"
-	@timeout $(CHECK_TIMEOUT) $(call simulate,reset_xcheck_tb,tb/reset_xcheck_tb.sv $(CHECK_NETLIST), \
-	  $(CELL_MODELS) $(SRAM_MODEL),NETLIST,$(RESET_BUILD)/netlist,) > $(RESET_BUILD)/netlist/reset_xcheck.log 2>&1; \
-	  $(call check_verdict,$(RESET_BUILD)/netlist/reset_xcheck.log,RESET XCHECK PASS)
+	@$(call reset_netlist_run,$(CHECK_NETLIST),$(RESET_BUILD)/netlist)
+
+# Lane 0's link output gate tied off: its registers never take the reset.
+reset-xcheck-bad: $(RESET_BUILD)/netlist/registers.svh $(CHECK_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(RESET_BUILD)/bad
+	sed -f tests/cases/reset_gate_tied_off.sed $(CHECK_NETLIST) > $(RESET_BUILD)/bad/gate_tied_off.v
+	@cmp -s $(CHECK_NETLIST) $(RESET_BUILD)/bad/gate_tied_off.v && { echo "the patch matched nothing"; exit 1; } || true
+	@if ( $(call reset_netlist_run,$(RESET_BUILD)/bad/gate_tied_off.v,$(RESET_BUILD)/bad) ) > /dev/null 2>&1; then \
+	  echo "reset check passed a clock gate that never opens"; exit 1; fi
+	@grep -m 4 -E '^FAIL  both: register u_lane0\.u_link\.pipe_wr_(addr|entry|opcode|retire)' $(RESET_BUILD)/bad/reset_xcheck.log
 
 # ==================================================================
 # SLVT share

@@ -144,9 +144,9 @@ puts $out "endtask"
 # alone. A released variable keeps the forced value until its next
 # assignment, which only the reset may give.
 if {$mode eq "rtl"} {
-  foreach {clock task} {clk_pipe unknown_pipe_registers clk_ring unknown_ring_registers} {
+  foreach {clock task_name} {clk_pipe unknown_pipe_registers clk_ring unknown_ring_registers} {
     puts $out ""
-    puts $out "task automatic $task();"
+    puts $out "task automatic ${task_name}();"
     foreach entry $checked($clock) {
       set path [lindex $entry 0]
       puts $out "  force dut.$path = 'x;"
