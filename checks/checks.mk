@@ -110,11 +110,22 @@ reset-xcheck-bad: $(RESET_BUILD)/netlist/registers.svh $(CHECK_NETLIST) $(CELL_M
 
 SLVT_BUILD := $(CHECKS_BUILD)/slvt_share
 
+# $(call slvt_share_run,DEF OR NETLIST,LOG)
+slvt_share_run = timeout $(CHECK_TIMEOUT) tclsh checks/slvt_share.tcl $(1) $(SLVT_LIMIT) > $(2) 2>&1; \
+  $(call check_verdict,$(2),SLVT PASS)
+
 slvt-share: $(SLVT_INPUT)
 	@mkdir -p $(SLVT_BUILD)
-	@timeout $(CHECK_TIMEOUT) tclsh checks/slvt_share.tcl $(SLVT_INPUT) $(SLVT_LIMIT) \
-	  > $(SLVT_BUILD)/slvt_share.log 2>&1; \
-	  $(call check_verdict,$(SLVT_BUILD)/slvt_share.log,SLVT PASS)
+	@echo "SLVT share: $(SLVT_INPUT)"
+	@$(call slvt_share_run,$(SLVT_INPUT),$(SLVT_BUILD)/slvt_share.log)
+
+# Buffers, inverters, AND and XOR cells all made SLVT
+slvt-share-bad: $(SLVT_INPUT)
+	@mkdir -p $(SLVT_BUILD)
+	sed -f tests/cases/slvt_excess.sed $(SLVT_INPUT) > $(SLVT_BUILD)/slvt_excess.def
+	@if ( $(call slvt_share_run,$(SLVT_BUILD)/slvt_excess.def,$(SLVT_BUILD)/slvt_excess.log) ) > /dev/null 2>&1; then \
+	  echo "SLVT check passed a design over its limit"; exit 1; fi
+	@grep '^SLVT FAIL' $(SLVT_BUILD)/slvt_excess.log
 
 # ==================================================================
 # Own checks together
@@ -127,4 +138,4 @@ own-checks-bad: scan-shift-bad reset-xcheck-bad slvt-share-bad
 	@echo "own checks: every bad case rejected"
 
 .PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-rtl reset-xcheck-netlist \
-        slvt-share own-checks own-checks-bad
+        reset-xcheck-bad slvt-share slvt-share-bad own-checks own-checks-bad
