@@ -242,7 +242,8 @@ domain.
 The ring carries 32-bit words, one per ``clk_ring`` cycle, marked by
 ``ring_in_valid``. A frame is two words in consecutive cycles: a command word,
 then a data word. Frames are separated by at least one idle cycle. After a ring
-reset the node ignores words until it has seen an idle cycle.
+reset the node ignores words until it has seen an idle cycle, and counts
+them as dropped in ``RING_STATUS``.
 
 The command word is laid out as below.
 
@@ -355,7 +356,7 @@ Register           Bits       Field
 ``INJECT``         [22:16]    bit B, 0 to 127
 ``VERSION``        [7:0]      active version bit of pipe N
 ``VERSION``        [15:8]     marker outstanding on pipe N
-``VERSION``        [20:16]    epochs allocated and not yet freed in lane 0
+``VERSION``        [20:16]    epochs allocated and not yet freed, largest over the lanes
 ``CORRECTED``      [15:0]     single-bit errors corrected in lane N, one per read
 ``STRAY``          [15:0]     stray credits of pipe N
 ``STRAY``          [31:16]    stray egress reports of pipe N

@@ -102,7 +102,7 @@ module tbe_status (
   logic [7:0] outstanding_marker_q;
   logic [7:0][4:0] epochs_first;
   logic [4:0] epochs_maximum;
-  logic [3:0] epochs_q;
+  logic [4:0] epochs_q;
 
   always_comb begin
     epochs_maximum = '0;
@@ -127,7 +127,7 @@ module tbe_status (
       outstanding_first    <= marker_outstanding;
       outstanding_marker_q <= outstanding_first;
       epochs_first         <= epochs_in_use;
-      epochs_q             <= epochs_maximum[4] ? 4'hF : epochs_maximum[3:0];
+      epochs_q             <= epochs_maximum;
     end
   end
 
@@ -269,7 +269,7 @@ module tbe_status (
             read_value = inject_value;
             read_only  = 1'b0;
           end
-          ADDRESS_VERSION: read_value = {12'd0, epochs_q, outstanding_marker_q, version_q};
+          ADDRESS_VERSION: read_value = {11'd0, epochs_q, outstanding_marker_q, version_q};
           ADDRESS_RECORDS: read_value = records_count;
           ADDRESS_COMMITS: read_value = commits_count;
           default:         mapped     = 1'b0;
