@@ -12,12 +12,11 @@ CHAIN_FILE    ?= $(FLOW_BUILD)/scan_chains.txt
 SLVT_INPUT    ?= $(FLOW_BUILD)/6_place.def
 SLVT_LIMIT    ?= 32.0
 
-RTL_FILES      = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM_MODEL    := tb/fakeram_256x128.sv
 
 # A run passes only with exit code 0 and its own verdict line.
 # $(call check_verdict,LOG,VERDICT)
-check_verdict = status=$$?; grep -E '^(FAIL|chain |registers|both|pipe alone|ring alone|SLVT|SCAN|RESET)' $(1); \
+check_verdict = status=$$?; grep -E '^(FAIL|chain |registers|both|pipe alone|ring alone|Instances|SLVT|SCAN|RESET)' $(1); \
   if [ $$status -ne 0 ] || ! grep -q '^$(2)' $(1); then echo "$(2) not reached, exit $$status: $(1)"; exit 1; fi
 
 # ==================================================================
@@ -81,7 +80,7 @@ reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
 
 reset-xcheck-rtl: $(RESET_BUILD)/rtl/registers.svh $(CELL_MODELS)
 	@echo "reset check: RTL"
-	@timeout $(CHECK_TIMEOUT) $(call simulate,reset_xcheck_tb,tb/reset_xcheck_tb.sv $(RTL_FILES), \
+	@timeout $(CHECK_TIMEOUT) $(call simulate,reset_xcheck_tb,tb/reset_xcheck_tb.sv $(DESIGN_RTL), \
 	  $(CELL_MODELS) $(SRAM_MODEL),,$(RESET_BUILD)/rtl,) > $(RESET_BUILD)/rtl/reset_xcheck.log 2>&1; \
 	  $(call check_verdict,$(RESET_BUILD)/rtl/reset_xcheck.log,RESET XCHECK PASS)
 
