@@ -347,7 +347,7 @@ package tbe_model_pkg;
     // ==============================================================
 
     // Checks one write against the lane's expected sequence S(N), R(N), S(N+1)
-    function bit check_write(int pipe, bit retire, logic [15:0] addr, logic [95:0] entry,
+    function bit check_write(int pipe, logic retire, logic [15:0] addr, logic [95:0] entry,
                              logic [6:0] opcode, output sent_t info);
       staged_t expected;
       bit      found = 0;
@@ -406,7 +406,7 @@ package tbe_model_pkg;
         report_error($sformatf("pipe %0d sent the word that held an uncorrectable error (seq %0d)", pipe, info.seq));
         return 0;
       end
-      if (retire != info.retire || addr !== expected.addr || entry !== expected.entry || opcode !== expected.opcode) begin
+      if (retire !== logic'(info.retire) || addr !== expected.addr || entry !== expected.entry || opcode !== expected.opcode) begin
         report_error($sformatf("pipe %0d write mismatch: seen retire %0d addr %h opcode %h entry %h, expected %s(%0d) seq %0d addr %h opcode %h entry %h",
                                pipe, retire, addr, opcode, entry, info.retire ? "R" : "S", info.epoch, info.seq,
                                expected.addr, expected.opcode, expected.entry));

@@ -506,6 +506,7 @@ module tbe_tb;
   bit      ring_reset_seen;
   bit      ring_outputs_reset;
   bit      ring_reset_acting;
+  longint  ring_reset_first_edge;
   longint  ring_reset_last_edge;
   pass_t   pass_expected[$];
   reply_t  replies[$];
@@ -521,6 +522,7 @@ module tbe_tb;
     ring_reset_seen      = 0;
     ring_outputs_reset   = 0;
     ring_reset_acting    = 0;
+    ring_reset_first_edge = 0;
     ring_reset_last_edge = 0;
     reply_data_next      = 0;
     drops_seen           = 0;
@@ -541,6 +543,9 @@ module tbe_tb;
     ring_reset         = !ring_release;
     ring_release       = rst_ring_n;
     if (ring_reset_acting) begin
+      if (!ring_outputs_reset) begin
+        ring_reset_first_edge = ring_edge;
+      end
       ring_reset_seen      = 1;
       ring_reset_last_edge = ring_edge;
     end
@@ -658,6 +663,7 @@ module tbe_tb;
     ring_drive(1, command_word(write, RING_NODE_ID, register), 0);
     ring_drive(1, value, 0);
     request_data_arrival = ring_edge + 1;
+    ring_drive(0, '0, 0);
   endtask
 
   task automatic ring_wait_reply(int timeout, output reply_t reply, output bit answered);
@@ -866,6 +872,25 @@ module tbe_tb;
     rst_ring_n = 1'b0;
     repeat (cycles) @(negedge clk_ring);
     rst_ring_n = 1'b1;
+  endtask
+
+  // A ring reset while a request is out. A reply may only have left before
+  // the reset acted; the request is lost otherwise.
+  task automatic ring_reset_after_request(int idle_cycles, int reset_cycles, output bit answered,
+                                          output reply_t reply);
+    answered = 0;
+    ring_idle(idle_cycles);
+    ring_reset_pulse(reset_cycles);
+    ring_idle(1);
+    while (replies.size() > 0) begin
+      reply_t item = replies.pop_front();
+      if (item.command_edge >= ring_reset_first_edge) begin
+        report_error("reply to a ring access after a ring reset cut it");
+      end else begin
+        answered = 1;
+        reply    = item;
+      end
+    end
   endtask
 
   function automatic logic [31:0] inject_value(int lane, bit armed, bit double_error, bit on_retire,
@@ -1246,22 +1271,15 @@ module tbe_tb;
     // Reset during a pipe-register access; then an access in the first
     // cycle after the reset ends
     ring_request(0, REG_COMMITS, $urandom);
-    ring_idle(3);
-    ring_reset_pulse(4);
-    ring_idle(1);
+    ring_reset_after_request(1, 4, answered, reply);
     read_register(REG_VERSION, value);
     if (value[20:16] > OUTSTANDING_EPOCHS) begin
       report_error($sformatf("VERSION reads %h after a ring reset", value));
     end
-    if (replies.size() > 0) begin
-      report_error("reply to a pipe access cut by a ring reset");
-    end
 
     // Reset during a write of INJECT; the write is done once or not at all
     ring_request(1, REG_INJECT, armed_value);
-    ring_idle(2);
-    ring_reset_pulse(3);
-    ring_idle(1);
+    ring_reset_after_request(1, 3, answered, reply);
     expect_register(REG_INJECT, armed_value, 32'h007F_7F3F);
     expect_register(REG_RING_STATUS, 32'd0);
 
@@ -1270,6 +1288,18 @@ module tbe_tb;
     send_epoch(6, 8'hFF);
     wait_quiescent();
     model.corrected[2] += 2;
+    check_registers_quiescent();
+
+    // A ring reset at every cycle of a pipe-register read, each followed by
+    // a read of another pipe register, which must not take the old answer
+    for (int offset = 0; offset < 14; offset++) begin
+      ring_request(0, REG_RECORDS, $urandom);
+      ring_reset_after_request(offset, 3, answered, reply);
+      if (answered && reply.data !== model.records_accepted) begin
+        report_error($sformatf("RECORDS reads %h before a ring reset", reply.data));
+      end
+      expect_register(REG_VERSION, model.version_value({8{model.committed[0]}}, 8'h00), 32'h001F_FFFF);
+    end
     check_registers_quiescent();
   endtask
 
