@@ -46,7 +46,7 @@ $(CELL_MODELS):
 SCAN_BUILD := $(CHECKS_BUILD)/scan_shift
 
 # $(call scan_shift_run,CHAIN FILE,FOLDER)
-scan_shift_run = mkdir -p $(2) && \
+scan_shift_run = mkdir -p $(2) && rm -f $(2)/scan_shift.log && \
   tclsh checks/flop_checks.tcl $(1) checks/unreset_registers.txt scan $(2)/scan_flops.svh && \
   timeout $(CHECK_TIMEOUT) $(call simulate,scan_shift_tb,tb/scan_shift_tb.sv $(CHECK_NETLIST), \
     $(CELL_MODELS) $(SRAM_MODEL),,$(2),+chains=$(1)) > $(2)/scan_shift.log 2>&1; \
@@ -72,30 +72,34 @@ scan-shift-bad: $(CHECK_NETLIST) $(CHAIN_FILE) $(CELL_MODELS) checks/flop_checks
 
 RESET_BUILD := $(CHECKS_BUILD)/reset_xcheck
 
-$(RESET_BUILD)/%/registers.svh: $(CHAIN_FILE) checks/unreset_registers.txt checks/flop_checks.tcl
-	@mkdir -p $(@D)
-	tclsh checks/flop_checks.tcl $(CHAIN_FILE) checks/unreset_registers.txt $* $@
+# The register list is written on every run, so that it always follows
+# the chain list given.
+# $(call register_list,rtl|netlist)
+register_list = mkdir -p $(RESET_BUILD)/$(1) && \
+  tclsh checks/flop_checks.tcl $(CHAIN_FILE) checks/unreset_registers.txt $(1) $(RESET_BUILD)/$(1)/registers.svh
 
 reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
 
-reset-xcheck-rtl: $(RESET_BUILD)/rtl/registers.svh $(CELL_MODELS)
+reset-xcheck-rtl: $(CHAIN_FILE) $(CELL_MODELS) checks/flop_checks.tcl
 	@echo "reset check: RTL"
+	@$(call register_list,rtl)
+	@rm -f $(RESET_BUILD)/rtl/reset_xcheck.log
 	@timeout $(CHECK_TIMEOUT) $(call simulate,reset_xcheck_tb,tb/reset_xcheck_tb.sv $(DESIGN_RTL), \
 	  $(CELL_MODELS) $(SRAM_MODEL),,$(RESET_BUILD)/rtl,) > $(RESET_BUILD)/rtl/reset_xcheck.log 2>&1; \
 	  $(call check_verdict,$(RESET_BUILD)/rtl/reset_xcheck.log,RESET XCHECK PASS)
 
 # $(call reset_netlist_run,NETLIST,FOLDER)
-reset_netlist_run = mkdir -p $(2) && \
+reset_netlist_run = mkdir -p $(2) && rm -f $(2)/reset_xcheck.log && $(call register_list,netlist) && \
   timeout $(CHECK_TIMEOUT) $(call simulate,reset_xcheck_tb,tb/reset_xcheck_tb.sv $(1), \
     $(CELL_MODELS) $(SRAM_MODEL),NETLIST,$(RESET_BUILD)/netlist,) > $(2)/reset_xcheck.log 2>&1; \
   $(call check_verdict,$(2)/reset_xcheck.log,RESET XCHECK PASS)
 
-reset-xcheck-netlist: $(RESET_BUILD)/netlist/registers.svh $(CHECK_NETLIST) $(CELL_MODELS)
+reset-xcheck-netlist: $(CHAIN_FILE) $(CHECK_NETLIST) $(CELL_MODELS) checks/flop_checks.tcl
 	@echo "reset check: $(CHECK_NETLIST)"
 	@$(call reset_netlist_run,$(CHECK_NETLIST),$(RESET_BUILD)/netlist)
 
 # Lane 0's link output gate tied off: its registers never take the reset.
-reset-xcheck-bad: $(RESET_BUILD)/netlist/registers.svh $(CHECK_NETLIST) $(CELL_MODELS)
+reset-xcheck-bad: $(CHAIN_FILE) $(CHECK_NETLIST) $(CELL_MODELS) checks/flop_checks.tcl
 	@mkdir -p $(RESET_BUILD)/bad
 	sed -f tests/cases/reset_gate_tied_off.sed $(CHECK_NETLIST) > $(RESET_BUILD)/bad/gate_tied_off.v
 	@cmp -s $(CHECK_NETLIST) $(RESET_BUILD)/bad/gate_tied_off.v && { echo "the patch matched nothing"; exit 1; } || true
