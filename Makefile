@@ -13,6 +13,8 @@ help:
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/back.mk
+include checks/checks.mk
 include model/model.mk
 
 .PHONY: help

@@ -27,6 +27,9 @@ The block has one reset for each clock domain, ``rst_pipe_n`` and
 ``rst_ring_n``. Either can be asserted at any time and alone, with the pulse
 and outcomes of TBE ports and registers, section 8.1.
 
+At power-up both resets must be asserted together, and ``rst_pipe_n`` must be
+released no earlier than ``rst_ring_n`` (TBE ports and registers, section 8.1).
+
 The pipes' table ports and version logic must be reset by the same reset as
 the engine's pipe domain, whenever it is asserted. A pipe that kept its state
 across the engine's reset would return credits for writes and egress reports

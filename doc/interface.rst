@@ -393,6 +393,12 @@ synchronizer of its own domain, so the logic is reset two cycles after the port
 falls and leaves reset two cycles after it rises. The port must be held low for
 at least three cycles of its own clock.
 
+At power-up both reset ports must be low together, and ``rst_pipe_n`` must
+rise no earlier than ``rst_ring_n``. The pipe side of the register crossing
+samples the ring domain's levels as soon as it leaves reset, and before its
+first reset the ring domain holds arbitrary values that could start an
+access. After power-up either reset may be asserted alone.
+
 A reset of one domain alone leaves the other running. The outcomes are listed
 below.
 

@@ -295,7 +295,11 @@ module reset_xcheck_tb;
     rst_ring_n = 1'b0;
     fork
       begin
+        // At power-up the pipe domain may leave reset only once the ring
+        // domain's reset has been released.
         repeat (RESET_CYCLES) @(negedge clk_pipe);
+        wait (rst_ring_n);
+        @(negedge clk_pipe);
         rst_pipe_n = 1'b1;
         pipe_watch = 1;
       end
