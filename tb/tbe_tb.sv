@@ -1252,21 +1252,35 @@ module tbe_tb;
     expect_register(REG_SCRATCH, 32'd0);
 
     // Words that run on past the end of a reset are ignored until the node
-    // has seen an idle cycle. Whether they count in RING_STATUS is left open.
-    fork
-      ring_reset_pulse(3);
-      for (int cycle = 0; cycle < 8; cycle++) begin
-        ring_drive(1, command_word(0, RING_NODE_ID, REG_ID), 0);
+    // has seen an idle cycle, and count as dropped. The word that arrives at
+    // the last reset edge may count or not, as the input register has no
+    // reset.
+    begin
+      longint arrivals[$];
+      int     after_reset = 0;
+      fork
+        ring_reset_pulse(3);
+        for (int cycle = 0; cycle < 8; cycle++) begin
+          ring_drive(1, command_word(0, RING_NODE_ID, REG_ID), 0);
+          arrivals.push_back(ring_edge + 1);
+        end
+      join
+      ring_idle(20);
+      if (replies.size() > 0) begin
+        report_error("reply to words that ran on past a ring reset");
+        replies.delete();
       end
-    join
-    ring_idle(20);
-    if (replies.size() > 0) begin
-      report_error("reply to words that ran on past a ring reset");
-      replies.delete();
+      foreach (arrivals[index]) begin
+        if (arrivals[index] > ring_reset_last_edge) begin
+          after_reset++;
+        end
+      end
+      read_register(REG_RING_STATUS, value);
+      if (value[15:0] < after_reset || value[15:0] > after_reset + 1) begin
+        report_error($sformatf("RING_STATUS reads %h after %0d words ran on past a ring reset", value, after_reset));
+      end
+      model.ring_dropped = value[15:0];
     end
-    read_register(REG_RING_STATUS, value);
-    model.ring_dropped = value[15:0];
-    $display("words run on past a ring reset: RING_STATUS reads %h", value);
 
     // Reset during a pipe-register access; then an access in the first
     // cycle after the reset ends
