@@ -49,6 +49,19 @@ proc read_sdc_after_tree {} {
 }
 
 # ------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------
+
+# scan_en is held by case analysis in both modes, which hides the slew of
+# its buffer tree from the timer. Its limits are repaired and counted
+# with the case analysis lifted for that step alone.
+proc repair_design_with_scan_enable {args} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# ------------------------------------------------------------------
 # Clock arrivals
 # ------------------------------------------------------------------
 
@@ -137,8 +150,11 @@ proc report_sram_clocks {stage} {
 }
 
 proc report_limits {stage} {
+  unset_case_analysis [get_ports scan_en]
   foreach kind {max_slew max_capacitance max_fanout} {
     puts [format "%-8s %-16s %d violations" $stage $kind [sta::${kind}_violation_count]]
   }
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+  set_case_analysis 0 [get_ports scan_en]
   report_design_area
 }

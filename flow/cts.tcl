@@ -101,10 +101,11 @@ foreach sram $srams {
 
   set target [expr {[lane_latency $lane slow] - $sram_lead}]
 
-  set name  sram_clock_$lane
-  set sram_net [odb::dbNet_create $block $name]
+  set net_name    sram_clock_$lane
+  set buffer_name sram_clock_buffer_$lane
+  set sram_net [odb::dbNet_create $block $net_name]
   $clock_pin connect $sram_net
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] $buffer_name]
   $buffer setLocation [expr {round($pin_x - 2.0 * $dbu)}] [expr {round($pin_y)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm Y] connect $sram_net
@@ -156,21 +157,13 @@ foreach sram $srams {
   }
   $buffer_input disconnect
   $buffer_input connect $best_net
-  set_dont_touch [get_cells $name]
-  set_dont_touch [get_nets $name]
+  set_dont_touch [get_cells $buffer_name]
+  set_dont_touch [get_nets $net_name]
   puts [format "sram clock: lane %d SRAM %+.1f ps from its target, fed from %s" \
     $lane $best_error [$best_net getName]]
 }
 estimate_parasitics -placement
 report_sram_clocks tree
-
-# ==================================================================
-# Scan enable
-# ==================================================================
-
-# scan_en is held by case analysis in func, so ordinary repair leaves its
-# fanout alone. It is buffered as a tree by its limits here.
-repair_design -case_ports
 
 # ==================================================================
 # Repair after the tree
@@ -180,7 +173,7 @@ read_sdc_after_tree
 estimate_parasitics -placement
 report_corners tree
 
-repair_design
+repair_design_with_scan_enable -slew_margin 10
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
 detailed_placement

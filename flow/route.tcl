@@ -34,7 +34,7 @@ report_corners groute
 # ==================================================================
 
 global_route -start_incremental
-repair_design
+repair_design_with_scan_enable -slew_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 3
 detailed_placement
