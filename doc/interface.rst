@@ -75,7 +75,7 @@ the others are fixed by the pipes and the SRAM.
 ======================  =======  =============================================
 Parameter               Value    Meaning
 ======================  =======  =============================================
-``OUTSTANDING_EPOCHS``  8        epoch slots per pipe (E), 4 to 16
+``OUTSTANDING_EPOCHS``  16       epoch slots per pipe (E), 4 to 16
 ``LINK_CREDITS``        8        depth of the pipe's table-port buffer
 ``READ_AHEAD``          8        decoded records buffered in each lane
 ``RING_NODE_ID``        0x10     this node's address on the ring

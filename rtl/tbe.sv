@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 module tbe #(
-  parameter int         OUTSTANDING_EPOCHS = 8,
+  parameter int         OUTSTANDING_EPOCHS = 16,
   parameter int         LINK_CREDITS       = 8,
   parameter int         READ_AHEAD         = 8,
   parameter logic [7:0] RING_NODE_ID       = 8'h10

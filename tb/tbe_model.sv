@@ -9,7 +9,7 @@ package tbe_model_pkg;
   // ================================================================
 
   localparam int PIPES              = 8;
-  localparam int OUTSTANDING_EPOCHS = 8;
+  localparam int OUTSTANDING_EPOCHS = 16;
   localparam int LINK_CREDITS       = 8;
   localparam int READ_AHEAD         = 8;
   localparam int LANE_DEPTH         = 256;
