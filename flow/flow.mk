@@ -44,7 +44,7 @@ $(FLOW_BUILD)/3_grid.odb: $(call flow_stamps,flow/power_grid.tcl $(FLOW_COMMON) 
 $(FLOW_BUILD)/4_scan.odb: $(call flow_stamps,flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_BUILD)/3_grid.odb)
 	$(FLOW_ENV) $(PNR) -log $(FLOW_BUILD)/logs/4_scan.log flow/scan_swap.tcl
 
-$(FLOW_BUILD)/5_stitch.odb: $(call flow_stamps,flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_BUILD)/4_scan.odb $(FUNC_SDC))
+$(FLOW_BUILD)/5_stitch.odb: $(call flow_stamps,flow/scan_stitch.tcl $(FLOW_COMMON) checks/unreset_registers.txt $(FLOW_BUILD)/4_scan.odb $(FUNC_SDC))
 	$(FLOW_ENV) $(PNR) -log $(FLOW_BUILD)/logs/5_stitch.log flow/scan_stitch.tcl
 
 $(FLOW_BUILD)/6_place.odb: $(call flow_stamps,flow/place.tcl $(FLOW_COMMON) $(FLOW_BUILD)/5_stitch.odb $(FUNC_SDC))

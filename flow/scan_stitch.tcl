@@ -125,20 +125,45 @@ while {[llength $remaining] > 0} {
   lassign $entry inst x y
 }
 
+# Registers that take no reset, by path pattern
+set unreset_patterns {}
+set list_file [open $unreset_register_list]
+foreach line [split [read $list_file] "\n"] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  lappend unreset_patterns [lindex $line 0]
+}
+close $list_file
+
+proc takes_reset {name} {
+  set base [string map {\\ {}} $name]
+  regsub {\$.*$} $base {} base
+  regsub {\[[0-9]+\]$} $base {} base
+  foreach pattern $::unreset_patterns {
+    if {[string match $pattern $base]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # A chain must not end on the first stage of a synchronizer, whose output
-# would then reach a port.
+# would then reach a port. It ends on a register with a reset, so that
+# scan_out is known in functional mode once the reset has acted.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set flops $order($chain)
   if {[llength $flops] == 0} {
     error "scan chain $chain is empty"
   }
   for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
-    if {![regexp $synchronizer_first_stages [[lindex $flops $index 0] getName]]} {
+    set name [[lindex $flops $index 0] getName]
+    if {![regexp $synchronizer_first_stages $name] && [takes_reset $name]} {
       break
     }
   }
   if {$index < 0} {
-    error "scan chain $chain holds only synchronizer first stages"
+    error "scan chain $chain holds no register that can end it"
   }
   set order($chain) [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
 }

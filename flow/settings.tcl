@@ -85,3 +85,4 @@ set place_density       0.60
 set scan_chains         16
 set ring_chain          15
 set synchronizer_first_stages {first_stage|release_stage}
+set unreset_register_list     checks/unreset_registers.txt
