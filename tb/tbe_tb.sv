@@ -1530,7 +1530,7 @@ module tbe_tb;
 
     // Every epoch slot in use behind a pipe that holds its egress report
     pipes[3].hold_egress = 1;
-    for (int epoch = 0; epoch < 12; epoch++) begin
+    for (int epoch = 0; epoch < OUTSTANDING_EPOCHS + 4; epoch++) begin
       send_epoch(2, 8'hFF);
     end
     wait_until_stalled(20000);
@@ -1542,11 +1542,13 @@ module tbe_tb;
     pipes[3].hold_egress = 0;
     wait_quiescent();
 
-    // A lane full of closed epochs is not an error
+    // A lane full of closed epochs is not an error. The epochs are long
+    // enough that the lane fills before the epoch slots run out.
     pipes[6].hold_egress = 1;
-    for (int epoch = 0; epoch < 8; epoch++) begin
-      for (int index = 0; index < 40; index++) begin
-        ingress_queue.push_back(random_record(random_mask(8'hFF) | 8'h40, index == 39));
+    for (int epoch = 0; epoch < OUTSTANDING_EPOCHS; epoch++) begin
+      int length = LANE_DEPTH / (OUTSTANDING_EPOCHS - 2) + 4;
+      for (int index = 0; index < length; index++) begin
+        ingress_queue.push_back(random_record(random_mask(8'hFF) | 8'h40, index == length - 1));
       end
     end
     wait_until_stalled(40000);
