@@ -362,6 +362,9 @@ ruleset offer: offer_t; apply: boolean; egress: boolean; others: boolean do
       send := may_send(read_ahead.entry[0]);
     endif;
     if send then
+      if !read_ahead.entry[0].retire & read_ahead.entry[0].slot != head then
+        cover "shadow write leaves with the previous epoch unacknowledged" true;
+      endif;
       link_out := read_ahead.entry[0];
       for i: 0..READ_AHEAD-1 do
         if i + 1 < read_ahead.length then
@@ -384,12 +387,19 @@ ruleset offer: offer_t; apply: boolean; egress: boolean; others: boolean do
 
     -- read slots and sequencer
     clear_read(sram_out);
+    if occupancy = READ_AHEAD & tracker[read_slot].valid
+       & read_index < tracker[read_slot].count then
+      cover "read held by a full read-ahead buffer" true;
+    endif;
     if phase != 0 & occupancy < READ_AHEAD & tracker[read_slot].valid
        & read_index < tracker[read_slot].count then
       w.valid := true;
       w.retire := read_retire;
       w.slot := read_slot;
       w.word := word_at(tracker[read_slot].start, read_index);
+      if isundefined(tag[w.word]) then
+        error "read of a word that was already freed";
+      endif;
       assert tag[w.word] = read_slot "read of a word from another epoch";
       sram_out := w;
       read_index := read_index + 1;
@@ -409,6 +419,7 @@ ruleset offer: offer_t; apply: boolean; egress: boolean; others: boolean do
       written := false;
       if ingress.valid then
         if ingress.masked & open_valid & tracker[open_slot].count = DEPTH then
+          cover "record waits on a lane full of its open epoch" true;
           lane_full := true;
         elsif (!ingress.masked | staged < DEPTH) & (open_valid | !tracker[alloc].valid) then
           written := true;
@@ -452,6 +463,11 @@ ruleset offer: offer_t; apply: boolean; egress: boolean; others: boolean do
 
     -- shadow-done and commit decision
     if commit_now then
+      if tracker[next_commit].valid then
+        if tracker[next_commit].count = 0 then
+          cover "epoch with no records commits" true;
+        endif;
+      endif;
       marker_port.valid := true;
       marker_port.slot := next_commit;
       marker_out := true;
