@@ -115,8 +115,8 @@ record accepted after reset, or after an end-of-epoch record, opens a new
 epoch. A record with ``wr_eoe`` high is the last record of its epoch and closes
 it. A record with an empty mask writes no lane. With ``wr_eoe`` high it still
 closes the epoch, and it opens one first if none is open, so an epoch can have
-no records at all. A record with an empty mask and ``wr_eoe`` low has no effect
-beyond the record count.
+no records at all. A record with an empty mask and ``wr_eoe`` low opens no
+epoch and has no effect beyond the record count.
 
 Every epoch is committed in all eight pipes, whether or not it has records for
 them. Epochs are committed in the order in which they were opened.
@@ -374,7 +374,8 @@ set arms one injection and replaces any that is still armed. Writing it with bit
 A single-bit error is corrected on every read, and each correction counts once
 in ``CORRECTED``. A word with two bit errors is never sent. The lane that read
 it stops sending at that word, sets its ``ERROR`` bit, and no marker is injected
-on any pipe until a pipe-domain reset. Software then reloads both table copies.
+on any pipe until a pipe-domain reset. The other lanes keep sending the writes
+that the link order still allows. Software then reloads both table copies.
 
 A lane that holds 256 records of the open epoch cannot take another record of
 it. When the waiting record needs that lane, the lane's ``ERROR`` bit is set
@@ -425,7 +426,11 @@ reset of either domain     the cell bus keeps passing data
 =========================  ===========================================================
 
 The pipes' table ports and version logic must be reset by the same reset as
-the engine's pipe domain. Writes and markers in flight would otherwise return
+the engine's pipe domain. They must drive ``pipeN_credit`` and
+``pipeN_egress_valid`` low from the cycle after ``rst_pipe_n`` rises. The
+engine sends no write and no marker in the first eight cycles after the rise,
+so a credit or report already on the wire when the reset fell can never be
+taken for the acknowledgement of a new write or marker. Writes and markers in flight would otherwise return
 credits and reports that the engine no longer expects.
 
 After either reset, the first access in the first cycle after the reset ends is
