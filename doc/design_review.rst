@@ -80,13 +80,13 @@ R10    The ring arms error injection, the pipe   serious   Each domain's reset s
        stays 1, so it takes a second                       lost (section 7.4).
        injection. The reverse case loses one.
 R11    An end-of-epoch record with an empty      serious   The record sets the closed bit in all     ``sparse`` (empty-mask end-of-epoch
-       mask writes no lane, so nothing closes              eight trackers in its write slot. The     record) and ``slow_drain`` (a slow
-       the epoch. A pipe with no records that              egress report and the closure feed        pipe with no records)
+       mask writes no lane, so nothing closes              eight trackers in its write slot. The     record, and a slow pipe with no
+       the epoch. A pipe with no records that              egress report and the closure feed        records)
        drains slowly holds commit N on its                 shadow-done through the same fixed
        egress report for N-1, outside the                  stages, and the latency counts from the
        fixed pipeline.                                     last of the three events (sections 3.2
                                                            and 4).
-R12    A 257th record of an open epoch for one   minor     A lane full of the open epoch sets a      ``overlong``
+R12    A 257th record of an open epoch for one   minor     A lane full of the open epoch sets a      ``long_epoch``
        pipe fills its lane, which can free                 sticky ``ERROR`` bit, and the
        nothing before R(N), so ``wr_ready``                specification defines the recovery
        stays low for ever and nothing shows                (section 6.4, refined by R16).
@@ -106,12 +106,12 @@ R15    The ring domain can miss a pipe-domain    serious   A reset-pending flag 
        reset shorter than one ring cycle,                  ring domain acknowledges it, and the      pipe reset during a ring access
        which hangs a register crossing or                  pipe side of each crossing stays idle
        does an access twice.                               until then (section 7.3).
-R16    The full-lane status bit flagged a        minor     The bit is set only when the waiting      ``overlong``, with a legal
+R16    The full-lane status bit flagged a        minor     The bit is set only when the waiting      ``long_epoch``, with a legal
        legal 256-record epoch, could miss a                record masks a lane that holds 256        256-record epoch and an over-long
        real overflow, and had no recovery.                 records of the open epoch. The recovery   one
                                                            is a pipe-domain reset and a reload of
                                                            both table copies (section 6.4).
-R17    The ring had no defined place for a       serious   The ring frame and the one-request        ``stress``, with the master rule
+R17    The ring had no defined place for a       serious   The ring frame and the one-request        ``ring_rules``, with the master rule
        read reply, so a reply or a passing                 master rule, with words dropped and       broken
        word could be lost.                                 counted when the rule is broken
                                                            (section 8).
@@ -129,7 +129,7 @@ Run                 Traffic
 ``workload``        sustained full-broadcast epochs of 32 records, pipes granting each
                     cycle, also the activity for power
 ``short_epochs``    epochs shorter than the full-rate length
-``slow_drain``      pipes with a long marker latency, one of them with no records
+``slow_drain``      pipes with a long marker latency (D = 30)
 ``sparse``          pipes left out of epochs, and end-of-epoch records with an empty
                     mask
 ``pipe_reset``      pipe-domain reset alone in mid-traffic, with writes outstanding and
@@ -138,8 +138,10 @@ Run                 Traffic
                     shortest pipe-domain reset during a ring access
 ``stray``           credits and egress reports with nothing outstanding or the wrong
                     version
-``overlong``        a legal 256-record epoch and an over-long one
+``long_epoch``      a legal 256-record epoch and an over-long one
 ``ecc``             single and double errors injected on the write and on the retired
                     read, with corrections read over the ring
-``stress``          ring requests that break the master rule, with traffic on the links
+``stress``          every epoch slot in use, a lane full of closed epochs, random
+                    credit stalls and register traffic throughout
+``ring_rules``      ring requests that break the master rule, frames of other nodes
 ==================  ===================================================================
