@@ -1,0 +1,23 @@
+.. ------------------------------------------------------------------
+.. README.rst    table of implementation runs
+.. ------------------------------------------------------------------
+
+==========
+TBE runs
+==========
+
+1. Runs
+=======
+
+Every run that decided something is listed below, with the stage it reached.
+Times are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
+specification's uncertainty. Hold is at the fast corner. Area is standard
+cells and SRAMs. A dash marks a figure that the stage does not give.
+
+==================  ========  =================  =========  =========  ========  ========  =========  ========  ================================
+Run                 Commit    Stage reached      WNS (ps)   TNS (ps)   Hold      Overflow  DRC        Area um2  Record
+==================  ========  =================  =========  =========  ========  ========  =========  ========  ================================
+synth-epochs        f8355f7   synthesis          --         --         --        --        --         19,386    `Epoch count <synth_epochs.rst>`_
+place-e8            3ebdbf5   detailed place     +41.2      0          --        0 (GR)    --         --        `First placement <place_e8.rst>`_
+place-e16           ad6aa98   detailed place     +1.0       0          --        --        --         21,758    `Sixteen epochs <place_e16.rst>`_
+==================  ========  =================  =========  =========  ========  ========  =========  ========  ================================
