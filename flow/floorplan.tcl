@@ -158,40 +158,33 @@ if {$band_uy > $band_ly} {
 }
 
 # ------------------------------------------------------------------
-# Commit controller
+# Regions
 # ------------------------------------------------------------------
 
-set commit_lx [expr {[microns [[$sram_of_lane(1) getBBox] xMax]] + $sram_halo_x}]
-set commit_ux [expr {[microns [[$sram_of_lane(2) getBBox] xMin]] - $sram_halo_x}]
-set commit_ly [expr {max($band_uy, $band_ly) + $sram_halo_y}]
-set commit_uy [expr {$commit_ly + $commit_region_height}]
-
-set region [odb::dbRegion_create $block commit_region]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region \
-  [expr {round($commit_lx * $dbu)}] [expr {round($commit_ly * $dbu)}] \
-  [expr {round($commit_ux * $dbu)}] [expr {round($commit_uy * $dbu)}]
-set group [odb::dbGroup_create $region commit_group]
-
-# Synthesis flattens the controller and renames its gates, so the region
-# takes its named registers and every gate whose loads all lie in it.
-set queue {}
-foreach inst [$block getInsts] {
-  if {[regexp $commit_instances [$inst getName]]} {
-    set in_commit([$inst getName]) 1
-    lappend queue $inst
-  }
-}
-while {[llength $queue] > 0} {
-  set inst  [lindex $queue end]
-  set queue [lreplace $queue end end]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
+# Synthesis flattens the units and renames their gates, so a region takes
+# its unit's named registers and every gate whose loads all lie in it or
+# are its own ports. The placer keeps every other cell out of a region.
+proc region_members {pattern {port_pattern {^$}}} {
+  set nets {}
+  foreach inst [$::block getInsts] {
+    if {[regexp $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      set member([$inst getName]) 1
+      lappend nets {*}[input_nets $inst]
     }
-    foreach driver [[$iterm getNet] getITerms] {
+  }
+  foreach port [$::block getBTerms] {
+    if {[regexp $port_pattern [$port getName]] && [$port getNet] ne "NULL"} {
+      lappend nets [$port getNet]
+    }
+  }
+
+  # Walk back from the members' inputs through gates that feed only them
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets end]
+    set nets [lreplace $nets end end]
+    foreach driver [$net getITerms] {
       set candidate [$driver getInst]
-      if {![$driver isOutputSignal] || [info exists in_commit([$candidate getName])]} {
+      if {![$driver isOutputSignal] || [info exists member([$candidate getName])]} {
         continue
       }
       if {[[$candidate getMaster] isBlock] || [$candidate findITerm CLK] ne "NULL"} {
@@ -202,29 +195,116 @@ while {[llength $queue] > 0} {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
           continue
         }
-        if {[llength [[$output getNet] getBTerms]] > 0} {
-          set inside 0
+        foreach port [[$output getNet] getBTerms] {
+          if {![regexp $port_pattern [$port getName]]} {
+            set inside 0
+          }
         }
         foreach load [[$output getNet] getITerms] {
-          if {[$load isInputSignal] && ![info exists in_commit([[$load getInst] getName])]} {
+          if {[$load isInputSignal] && ![info exists member([[$load getInst] getName])]} {
             set inside 0
           }
         }
       }
       if {$inside} {
-        set in_commit([$candidate getName]) 1
-        lappend queue $candidate
+        set member([$candidate getName]) 1
+        lappend nets {*}[input_nets $candidate]
       }
     }
   }
+
+  set members {}
+  foreach name [array names member] {
+    lappend members [$::block findInst $name]
+  }
+  return $members
 }
-set commit_count 0
-foreach name [array names in_commit] {
-  $group addInst [$block findInst $name]
-  incr commit_count
+
+proc input_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
 }
-puts [format "floorplan: commit region %.2f %.2f %.2f %.2f with %d cells" \
-  $commit_lx $commit_ly $commit_ux $commit_uy $commit_count]
+
+# Cell area of a list of instances, flops at their scan twin's size
+proc member_area {members} {
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set twin_name [scan_twin [$master getName]]
+    if {$twin_name ne ""} {
+      set master [[ord::get_db] findMaster $twin_name]
+    }
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc create_unit_region {name type boxes members} {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType $type
+  foreach box $boxes {
+    lassign $box lx ly ux uy
+    odb::dbBox_create $region \
+      [expr {round($lx * $::dbu)}] [expr {round($ly * $::dbu)}] \
+      [expr {round($ux * $::dbu)}] [expr {round($uy * $::dbu)}]
+  }
+  set group [odb::dbGroup_create $region ${name}_group]
+  foreach inst $members {
+    $group addInst $inst
+  }
+}
+
+# ------------------------------------------------------------------
+# Commit controller
+# ------------------------------------------------------------------
+
+# The region is only as tall as its cells need at the placement density,
+# so that it takes little of lane 2's strip.
+set commit_members [region_members $commit_instances]
+set commit_lx [expr {[microns [[$sram_of_lane(1) getBBox] xMax]] + $sram_halo_x}]
+set commit_ux [expr {[microns [[$sram_of_lane(2) getBBox] xMin]] - $sram_halo_x}]
+set commit_ly [expr {max($band_uy, $band_ly) + $sram_halo_y}]
+set commit_height [expr {[member_area $commit_members] / ($commit_ux - $commit_lx) / $place_density}]
+set commit_height [expr {max($commit_region_min_height, ceil($commit_height / $row_height) * $row_height)}]
+set commit_uy [expr {$commit_ly + $commit_height}]
+
+create_unit_region commit_region INCLUSIVE [list [list $commit_lx $commit_ly $commit_ux $commit_uy]] $commit_members
+puts [format "floorplan: commit region %.2f %.2f %.2f %.2f with %d cells (%.1f um2)" \
+  $commit_lx $commit_ly $commit_ux $commit_uy [llength $commit_members] [member_area $commit_members]]
+
+# ------------------------------------------------------------------
+# Lanes
+# ------------------------------------------------------------------
+
+# Each lane keeps its logic in the strip on the pin side (west) of its
+# own SRAM, so that read data never crosses the macro. North strips start
+# above the interleave band and the commit region, south strips end below
+# the band.
+for {set lane 0} {$lane < 8} {incr lane} {
+  set sram_lx [microns [[$sram_of_lane($lane) getBBox] xMin]]
+  set lx [expr {$sram_lx - $lane_strip}]
+  set ux [expr {$sram_lx - $sram_halo_x}]
+  if {$lane < 4} {
+    set ly [expr {max($band_uy, $band_ly) + $sram_halo_y}]
+    set uy $core_uy
+    if {$lx < $commit_ux && $ux > $commit_lx} {
+      set ly $commit_uy
+    }
+  } else {
+    set ly $core_ly
+    set uy [expr {min($band_uy, $band_ly) - $sram_halo_y}]
+  }
+  set members [region_members [format $lane_instances $lane] [format $lane_ports $lane]]
+  set area [member_area $members]
+  create_unit_region lane${lane}_region INCLUSIVE [list [list $lx $ly $ux $uy]] $members
+  puts [format "floorplan: lane %d region %.2f %.2f %.2f %.2f with %d cells, %.1f um2 at %.0f%%" \
+    $lane $lx $ly $ux $uy [llength $members] $area [expr {100 * $area / (($ux - $lx) * ($uy - $ly))}]]
+}
 
 # ------------------------------------------------------------------
 # Taps

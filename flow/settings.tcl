@@ -28,9 +28,26 @@ set tap_distance        25.0
 # between the interleaved SRAMs. Every lane strip is wider.
 set row_min_width       10.0
 
-# Commit controller region above the interleave band
-set commit_region_height 12.0
+# Commit controller region above the interleave band, sized from its
+# cells at the placement density with a floor of a few rows
+set commit_region_min_height 3.24
 set commit_instances     {^u_commit[./]}
+
+# Lane regions on the pin side of each SRAM. The strip stops short of the
+# next SRAM west of it by the channel, which stays free for other logic
+# and for buffers on the west-to-east wires.
+set lane_instances       {^u_lane%d[./]}
+set lane_ports           {^pipe%d_}
+
+# ------------------------------------------------------------------
+# Bus flip-flops
+# ------------------------------------------------------------------
+
+# Each stage stands in columns beside its pins, a flop and its QN
+# inverter side by side, leaving room at the core edge for port buffers.
+set bus_port_gap        2.16
+set bus_columns         4
+set bus_row_search      24
 
 # ------------------------------------------------------------------
 # Routing layers
@@ -77,6 +94,11 @@ set m9_strap_offset     4.0
 # Spreads cells to 60% in each bin, which leaves room for repair and
 # for the larger cells of a later kit update.
 set place_density       0.60
+
+# Buffer for ports that the general port buffering leaves out: clocks,
+# and scan_en, which is held by case analysis
+set port_buffer         BUFx4f_ASAP7_75t_R
+set clock_port_buffer   BUFx12f_ASAP7_75t_R
 
 # ------------------------------------------------------------------
 # Scan
