@@ -197,6 +197,60 @@ if {$region ne "NULL"} {
 verdict [expr {$region ne "NULL" && $commit_count > 0 && $outside == 0}] \
   "commit controller region holds its $commit_count cells ($outside outside)"
 
+for {set lane 0} {$lane < 8} {incr lane} {
+  set region [$block findRegion lane${lane}_region]
+  set count 0
+  set outside 0
+  if {$region ne "NULL"} {
+    set region_box [lindex [$region getBoundaries] 0]
+    foreach inst [$block getInsts] {
+      if {![regexp [format $lane_instances $lane] [$inst getName]] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      incr count
+      set box [$inst getBBox]
+      if {[$box xMin] < [$region_box xMin] || [$box xMax] > [$region_box xMax] || \
+          [$box yMin] < [$region_box yMin] || [$box yMax] > [$region_box yMax]} {
+        incr outside
+      }
+    }
+    set on_pin_side [expr {[$region_box xMax] <= [[$lane_of($lane) getBBox] xMin]}]
+  }
+  verdict [expr {$region ne "NULL" && $count > 0 && $outside == 0 && $on_pin_side}] \
+    "lane $lane region west of its SRAM holds its $count named cells ($outside outside)"
+}
+
+# ------------------------------------------------------------------
+# Bus flip-flops
+# ------------------------------------------------------------------
+
+# Every bus flop is fixed within its columns of its own pin. A column
+# (flop and inverter) is under 2 um wide.
+set bus_reach [expr {round(($bus_port_gap + 2.0 * $bus_columns) * $dbu)}]
+set bus_rise  [expr {round($bus_row_search * 0.27 * $dbu)}]
+set bus_count 0
+set bus_off {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_bus\.stage_(data|ctrl)\[([0-9]+)\]} $name -> field bit]} {
+    set port "bus_in_$field\[$bit\]"
+  } elseif {[regexp {^u_bus\.bus_out_(data|ctrl)\[([0-9]+)\]} $name -> field bit]} {
+    set port "bus_out_$field\[$bit\]"
+  } else {
+    continue
+  }
+  incr bus_count
+  set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set box [$inst getBBox]
+  set dx [expr {[string match bus_in* $port] ? [$box xMax] - [$core xMin] : [$core xMax] - [$box xMin]}]
+  set dy [expr {abs(([$box yMin] + [$box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)}]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED} || $dx > $bus_reach || $dy > $bus_rise} {
+    lappend bus_off $name
+  }
+}
+verdict [expr {$bus_count == 1088 && [llength $bus_off] == 0}] \
+  "bus flops fixed beside their pins: [expr {$bus_count - [llength $bus_off]}] of $bus_count, planned 1088 [lrange $bus_off 0 2]"
+
 # ------------------------------------------------------------------
 # Pins and layers
 # ------------------------------------------------------------------
