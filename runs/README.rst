@@ -20,4 +20,5 @@ Run                 Commit    Stage reached      WNS (ps)   TNS (ps)   Hold     
 synth-epochs        f8355f7   synthesis          --         --         --        --        --         19,386    `Epoch count <synth_epochs.rst>`_
 place-e8            3ebdbf5   detailed place     +41.2      0          --        0 (GR)    --         --        `First placement <place_e8.rst>`_
 place-e16           ad6aa98   detailed place     +1.0       0          --        --        --         21,758    `Sixteen epochs <place_e16.rst>`_
+place-regions       ecb713e   detailed place     +21.9      0          --        0 (GR)    --         --        `Lane regions <place_regions.rst>`_
 ==================  ========  =================  =========  =========  ========  ========  =========  ========  ================================
