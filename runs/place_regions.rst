@@ -32,20 +32,20 @@ The figures before and after are listed below. Congestion is read from the
 route guides of a global route in a scratch session, which over-counts, so it
 only compares the two runs.
 
-=========================================  ============  ============
-Figure                                     place-e16     place-regions
-=========================================  ============  ============
-WNS / TNS at SS                            +1.0 / 0 ps   +21.9 / 0 ps
-Worst ``bus_out`` slack                    +1.0 ps       +209.6 ps
-Worst bus stage-1 input slack              +18.0 ps      +354.2 ps
-Utilization, floorplan / placed            50.3 / 52.2%  50.3 / 52.3%
-Components in the placed DEF               70,171        72,002
-Legalization move, mean / largest          0.2 / 14.4 um 0.3 / 20.7 um
-Global-route overflow                      0             0
-M6 use, whole die                          25.4%         31.3%
-Bus-band M6 demand, bus nets (mean)        27%           42%
-Bus-band M6 demand, other nets (mean)      22%           33%
-=========================================  ============  ============
+=========================================  ===============  ===============
+Figure                                     place-e16        place-regions
+=========================================  ===============  ===============
+WNS / TNS at SS                            +1.0 / 0 ps      +21.9 / 0 ps
+Worst ``bus_out`` slack                    +1.0 ps          +209.6 ps
+Worst bus stage-1 input slack              +18.0 ps         +354.2 ps
+Utilization, floorplan / placed            50.3 / 52.2%     50.3 / 52.3%
+Components in the placed DEF               70,171           72,002
+Legalization move, mean / largest          0.2 / 14.4 um    0.3 / 20.7 um
+Global-route overflow                      0                0
+M6 use, whole die                          25.4%            31.3%
+Bus-band M6 demand, bus nets (mean)        27%              42%
+Bus-band M6 demand, other nets (mean)      22%              33%
+=========================================  ===============  ===============
 
 3. Diagnosis and open points
 ============================
