@@ -72,3 +72,21 @@ early-signoff: $(FLOW_BUILD)/6_place.odb
 	  > $(CI_BUILD)/early.log 2>&1; status=$$?; tail -n 12 $(CI_BUILD)/early.log; exit $$status
 
 .PHONY: test ci-signoff flow-check flow-check-bad placed-equiv early-signoff
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+SIGNOFF_OUT   := $(BUILD)/signoff/tbe
+FINAL_NETLIST := $(FLOW_BUILD)/9_final.netlist.v
+
+# The whole sign-off run, then the project's own checks on the final
+# netlist. Either failing fails the target, after both have run.
+signoff: $(FLOW_BUILD)/tbe_final.def $(FLOW_BUILD)/tbe_final.gds $(FINAL_NETLIST)
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	signoff run signoff/tbe.toml -j $(THREADS) --out $(SIGNOFF_OUT) \
+	  > $(SIGNOFF_OUT).log 2>&1; echo $$? > $(SIGNOFF_OUT).status; tail -n 80 $(SIGNOFF_OUT).log
+	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(FINAL_NETLIST) SLVT_INPUT=$(FLOW_BUILD)/tbe_final.def; \
+	  own=$$?; exit $$(( $$(cat $(SIGNOFF_OUT).status) | own ))
+
+.PHONY: signoff
