@@ -18,19 +18,22 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ==================================================================
-# Tree settings
+# Unit regions
 # ==================================================================
 
-# The platform prices clock wires at 51 ohm/um, where the tree runs on
-# M5 at 19 ohm/um.
-set_wire_rc -clock -layer M5
-
-set tree_max_skew   30
-set tree_max_slew   48
-set sram_lead       50
-set sram_tolerance  8
-set sram_buffer     BUFx12f_ASAP7_75t_R
-set sram_tap_reach  60.0
+# The regions have kept each unit's logic in its strip through placement.
+# From here on they would only keep the tree's leaves and the repair and
+# hold buffers out of the lane strips, where the registers are, so they
+# are dropped and later legalization moves cells only a little.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 # ==================================================================
 # SRAM clock pins off the tree
@@ -50,6 +53,16 @@ foreach inst [$block getInsts] {
 # ==================================================================
 # Clock trees
 # ==================================================================
+
+# The platform prices clock wires at 51 ohm/um, where the tree runs on
+# M5 at 19 ohm/um.
+set_wire_rc -clock -layer M5
+
+# Skew is held well inside the sign-off window for port registers (5% of
+# the period about the mean), and the slew aim at SS leaves room under
+# the 60 ps clock-pin limit.
+set tree_max_skew 30
+set tree_max_slew 48
 
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $tree_max_skew -max_slew $tree_max_slew
@@ -89,6 +102,11 @@ proc net_driver {net} {
 }
 
 set pipe_tree [ungated_clock_nets clk_pipe]
+
+set sram_lead      50
+set sram_tolerance 8
+set sram_buffer    BUFx12f_ASAP7_75t_R
+set sram_tap_reach 60.0
 
 # Each SRAM gets a buffer of its own at its clock pin, fed from the
 # ungated tree net whose arrival puts the pin sram_lead ahead of the mean
@@ -190,8 +208,6 @@ report_sram_clocks cts
 report_clock_skew -digits 1
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 1
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end -digits 1
-report_check_types -max_slew -scenes slow -violators -digits 1
 report_limits cts
 
-write_db  $flow_build/7_cts.odb
-write_def $flow_build/7_cts.def
+write_db $flow_build/7_cts.odb

@@ -30,6 +30,9 @@ check_placement -verbose
 
 detailed_route -check_only -output_drc $report_dir/final_drc.rpt
 check_antennas -report_file $report_dir/final_antenna.rpt
+if {[file size $report_dir/final_drc.rpt] > 0} {
+  error "routing violations remain, listed in $report_dir/final_drc.rpt"
+}
 
 # ==================================================================
 # Final views

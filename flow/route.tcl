@@ -63,8 +63,7 @@ check_antennas -report_file $report_dir/antenna.rpt
 # ==================================================================
 
 # Extraction drops the router's patches, so the database is written first.
-write_db  $flow_build/8_route.odb
-write_def $flow_build/8_route.def
+write_db $flow_build/8_route.odb
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_corners route
