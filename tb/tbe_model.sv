@@ -214,22 +214,38 @@ package tbe_model_pkg;
     // Small accessors
     // ==============================================================
 
+    // Associative arrays are read only behind an exists() test in an if.
+    // The simulator may evaluate both arms of ?:, and a read of a missing key
+    // adds it with a random value when variables start random.
+
     function int count_of(int epoch, int pipe);
       int key = key_of(epoch, pipe);
-      return lane_count.exists(key) ? lane_count[key] : 0;
+      if (!lane_count.exists(key)) begin
+        return 0;
+      end
+      return lane_count[key];
     endfunction
 
     function int first_of(int epoch, int pipe);
       int key = key_of(epoch, pipe);
-      return lane_first.exists(key) ? lane_first[key] : -1;
+      if (!lane_first.exists(key)) begin
+        return -1;
+      end
+      return lane_first[key];
     endfunction
 
     function int get_count(ref int table_[int], input int key);
-      return table_.exists(key) ? table_[key] : 0;
+      if (!table_.exists(key)) begin
+        return 0;
+      end
+      return table_[key];
     endfunction
 
     function longint get_edge(ref longint table_[int], input int key);
-      return table_.exists(key) ? table_[key] : 0;
+      if (!table_.exists(key)) begin
+        return 0;
+      end
+      return table_[key];
     endfunction
 
     function bit closed(int epoch);

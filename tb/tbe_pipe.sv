@@ -118,10 +118,13 @@ package tbe_pipe_pkg;
     // ==============================================================
 
     function table_word_t read_copy(bit copy, int addr);
-      if (copy) begin
-        return copy1.exists(addr) ? copy1[addr] : '0;
+      if (copy && copy1.exists(addr)) begin
+        return copy1[addr];
       end
-      return copy0.exists(addr) ? copy0[addr] : '0;
+      if (!copy && copy0.exists(addr)) begin
+        return copy0[addr];
+      end
+      return '0;
     endfunction
 
     function void write_copy(bit copy, int addr, table_word_t word);
@@ -296,7 +299,10 @@ package tbe_pipe_pkg;
         write_copy(target, int'(item.addr), item.word);
         credit_due.push_back(edge_ + credit_latency);
         if (item.retire) begin
-          retired_applied[item.epoch] = (retired_applied.exists(item.epoch) ? retired_applied[item.epoch] : 0) + 1;
+          if (!retired_applied.exists(item.epoch)) begin
+            retired_applied[item.epoch] = 0;
+          end
+          retired_applied[item.epoch]++;
           if (retired_applied[item.epoch] == model.count_of(item.epoch, index)) begin
             check_retired(item.epoch);
           end
