@@ -117,29 +117,33 @@ model_read_wrap           lane pipeline  read of a word that was already freed, 
 ===========
 
 Each finding below has a trace of port events in ``tests/cases/``, written
-for a directed test.
+for a directed test. The last column names the testbench run that plays the
+trace and checks its expected outcome against TBE ports and registers.
 
-==========================  ===================================================================
-Trace                       Finding
-==========================  ===================================================================
-model_empty_epoch.txt       A pipe with no records in epoch N must still wait for its egress
-                            report of marker N before S(N+1). Without the wait the next
-                            epoch's shadow writes land in the copy that marker N activates.
-model_stale_credit.txt      A credit already on the wire when ``rst_pipe_n`` falls can arrive
-                            after the first write that follows the reset and is then taken as
-                            its acknowledgement. Dropping credits with nothing outstanding does
-                            not cover this case.
-model_stale_report.txt      An egress report on the wire at the reset can match the version of
-                            the first marker after it, which releases retired writes too early.
-model_commit_flag.txt       The shadow-done flag that the commit decision samples must be
-                            cleared in the commit edge, or it causes a second marker one cycle
-                            later.
-model_read_wrap.txt         After a run of empty epochs the read sequencer can step into a slot
-                            that was reused by an older epoch and re-send its records.
-model_full_lane.txt         A lane full of closed epochs waits and recovers, and a lane full of
-                            its open epoch sets its error bit and blocks until a reset. No error
-                            was found.
-==========================  ===================================================================
+==========================  ===========================================================  ==============
+Trace                       Finding                                                      Run
+==========================  ===========================================================  ==============
+model_empty_epoch.txt       A pipe with no records in epoch N must still wait for its    ``sparse``
+                            egress report of marker N before S(N+1). Without the wait
+                            the next epoch's shadow writes land in the copy that
+                            marker N activates.
+model_stale_credit.txt      A credit already on the wire when ``rst_pipe_n`` falls can   ``pipe_reset``
+                            arrive after the first write that follows the reset and is
+                            then taken as its acknowledgement. Dropping credits with
+                            nothing outstanding does not cover this case.
+model_stale_report.txt      An egress report on the wire at the reset can match the      ``pipe_reset``
+                            version of the first marker after it, which releases
+                            retired writes too early.
+model_commit_flag.txt       The shadow-done flag that the commit decision samples must   ``sparse``
+                            be cleared in the commit edge, or it causes a second marker
+                            one cycle later.
+model_read_wrap.txt         After a run of empty epochs the read sequencer can step      ``stress``
+                            into a slot that was reused by an older epoch and re-send
+                            its records.
+model_full_lane.txt         A lane full of closed epochs waits and recovers, and a lane  ``long_epoch``
+                            full of its open epoch sets its error bit and blocks until
+                            a reset. No error was found.
+==========================  ===========================================================  ==============
 
 The two stale-pulse traces hold in the models only if no pulse from before a
 reset arrives after the first write or marker that follows it. The engine
@@ -147,7 +151,11 @@ drives no write or marker in the first eight cycles after ``rst_pipe_n``
 rises, because ``wr_ready`` is low for two of them and the first record takes
 at least five more to become a marker and seven to become a write. The pipes
 must therefore drive ``pipeN_credit`` and ``pipeN_egress_valid`` low from the
-cycle after ``rst_pipe_n`` rises.
+cycle after ``rst_pipe_n`` rises. The testbench plays both traces with the
+pulse on the wire when the reset falls and a record offered in the first
+cycle after it, and checks the engine's side of the rule after every rise of
+``rst_pipe_n`` in every run. The first marker was seen in cycle 10 after the
+rise and the first write in cycle 12.
 
 5. Decisions
 ============

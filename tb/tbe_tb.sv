@@ -243,8 +243,16 @@ module tbe_tb;
   logic [543:0] bus_history[$];
   int           bus_checked;
 
-  // Markers
+  // Markers and writes as seen at the ports
   longint  marker_edges[$];
+  bit      marker_versions[$];
+  longint  write_edges[PIPES][$];
+  bit      write_retires[PIPES][$];
+
+  // The engine drives no write and no marker in this many cycles after
+  // rst_pipe_n rises, so that no pulse from before the reset can answer one.
+  localparam int RESET_QUIET_CYCLES = 8;
+  int      edges_since_rise;
 
   // Credits and egress reports driven while the engine is held in reset,
   // at least two edges before it leaves
@@ -296,6 +304,7 @@ module tbe_tb;
     pipe_outputs_reset   = 0;
     pipe_reset_acting    = 0;
     pipe_reset_last_edge = 0;
+    edges_since_rise     = 0;
     presented_valid      = 0;
     strays_in_reset      = 0;
     accept_phase         = -1;
@@ -340,6 +349,11 @@ module tbe_tb;
       pipe_reset_seen      = 1;
       pipe_reset_last_edge = pipe_edge;
     end
+    if (rst_pipe_n !== 1'b1) begin
+      edges_since_rise = 0;
+    end else if (edges_since_rise <= RESET_QUIET_CYCLES) begin
+      edges_since_rise++;
+    end
 
     transfer = 0;
     if (judged) begin
@@ -357,6 +371,24 @@ module tbe_tb;
       end
       if (control_unknown()) begin
         report_error("control output unknown after reset");
+      end
+
+      // Quiet cycles after the rise of rst_pipe_n
+      if (edges_since_rise >= 1 && edges_since_rise <= RESET_QUIET_CYCLES) begin
+        for (int pipe = 0; pipe < PIPES; pipe++) begin
+          if (pipe_wr_valid[pipe] !== 1'b0 || pipe_marker_valid[pipe] !== 1'b0) begin
+            report_error($sformatf("pipe %0d write or marker in cycle %0d after rst_pipe_n rose",
+                                   pipe, edges_since_rise));
+          end
+        end
+      end
+
+      // Write log
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        if (pipe_wr_valid[pipe] === 1'b1) begin
+          write_edges[pipe].push_back(pipe_edge);
+          write_retires[pipe].push_back(pipe_wr_retire[pipe]);
+        end
       end
 
       // Ready phase and write slot of the pending record
@@ -411,6 +443,7 @@ module tbe_tb;
         end
         model.marker(pipe_edge, marker_version);
         marker_edges.push_back(pipe_edge);
+        marker_versions.push_back(marker_version);
       end else if (!pipe_reset_acting) begin
         model.check_late(pipe_edge);
       end
@@ -1025,6 +1058,43 @@ module tbe_tb;
     end
   endtask
 
+  task automatic wait_markers(int count, int limit);
+    int waited = 0;
+    while (marker_edges.size() < count && waited < limit) begin
+      @(negedge clk_pipe);
+      waited++;
+    end
+    if (marker_edges.size() < count) begin
+      report_error($sformatf("%0d markers after %0d cycles, expected %0d", marker_edges.size(), limit, count));
+    end
+  endtask
+
+  // Writes on one link from index `first` on, as a string of S and R
+  function automatic void expect_link_order(int pipe, int first, string expected, string where);
+    string seen = "";
+    for (int index = first; index < write_retires[pipe].size(); index++) begin
+      seen = {seen, write_retires[pipe][index] ? "R" : "S"};
+    end
+    if (seen != expected) begin
+      report_error($sformatf("%s: pipe %0d sent %s, expected %s", where, pipe, seen, expected));
+    end
+  endfunction
+
+  // Cycle after the rise of rst_pipe_n in which each pipe saw its first
+  // write and the first marker came
+  function automatic void report_first_after_reset(longint rise_edge, int writes_at_rise[PIPES],
+                                                   int markers_at_rise);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (write_edges[pipe].size() > writes_at_rise[pipe]) begin
+        $display("first write on pipe %0d in cycle %0d after rst_pipe_n rose", pipe,
+                 write_edges[pipe][writes_at_rise[pipe]] - rise_edge);
+      end
+    end
+    if (marker_edges.size() > markers_at_rise) begin
+      $display("first marker in cycle %0d after rst_pipe_n rose", marker_edges[markers_at_rise] - rise_edge);
+    end
+  endfunction
+
   // ================================================================
   // Runs
   // ================================================================
@@ -1086,8 +1156,53 @@ module tbe_tb;
 
   // Pipes left out of epochs, empty end records and empty epochs
   task automatic run_sparse();
+    int markers_before;
+    int writes_before;
+    int epoch;
     new_addresses(128);
     set_pipes(1, 1, 100);
+
+    // Trace model_commit_flag: the first epoch has no records and every
+    // pipe holds its egress report. Exactly one marker, version 1, within
+    // four cycles of the end record's write slot.
+    markers_before = marker_edges.size();
+    writes_before  = write_edges[0].size();
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      pipes[pipe].hold_egress = 1;
+    end
+    ingress_queue.push_back(random_record(8'h00, 1'b1));
+    wait_markers(markers_before + 1, 200);
+    epoch = model.committed;
+    pipe_wait(12);
+    if (marker_edges.size() != markers_before + 1) begin
+      report_error("second marker while every pipe holds its report of the first");
+    end else if (marker_versions[markers_before] !== 1'b1
+                 || marker_edges[markers_before] > model.close_edge[epoch] + 4) begin
+      report_error($sformatf("marker of the empty first epoch: version %0d, %0d cycles after its write slot",
+                             marker_versions[markers_before], marker_edges[markers_before] - model.close_edge[epoch]));
+    end
+
+    // Trace model_empty_epoch: pipe 0 has records in epoch 2 only, and its
+    // shadow writes wait for its own report of marker 1
+    ingress_queue.push_back(random_record(8'h01, 1'b0));
+    ingress_queue.push_back(random_record(8'h01, 1'b1));
+    for (int pipe = 1; pipe < PIPES; pipe++) begin
+      pipes[pipe].hold_egress = 0;
+    end
+    wait_ingress_empty();
+    pipe_wait(40);
+    if (write_edges[0].size() != writes_before || marker_edges.size() != markers_before + 1) begin
+      report_error("pipe 0 written or marker 2 injected before pipe 0 reported marker 1");
+    end
+    pipes[0].hold_egress = 0;
+    wait_quiescent();
+    expect_link_order(0, writes_before, "SSRR", "epoch after an empty epoch");
+    if (marker_edges.size() != markers_before + 2 || write_edges[0].size() != writes_before + 4) begin
+      report_error("epoch after an empty epoch: wrong count of markers or writes");
+    end else if (marker_versions[markers_before + 1] !== 1'b0
+                 || marker_edges[markers_before + 1] >= write_edges[0][writes_before + 2]) begin
+      report_error("marker 2 with version 1, or after the first retired write of its epoch");
+    end
 
     // One pipe alone in every other epoch
     for (int round = 0; round < 6; round++) begin
@@ -1133,9 +1248,97 @@ module tbe_tb;
     int          waited;
     int          lost_before;
     logic [31:0] scratch_value = $urandom;
+    longint      rise_edge;
+    int          writes_at_rise[PIPES];
+    int          markers_at_rise;
     new_addresses(128);
-    set_pipes(4, 2, 60);
+    set_pipes(1, 1, 100);
     write_register(REG_SCRATCH, scratch_value);
+
+    // Trace model_stale_report: pipe 1 reports marker 1 in the cycle in
+    // which rst_pipe_n falls. After the reset marker 1 again carries
+    // version 1, and S(D) waits for a report that pipe 1 makes after it.
+    ingress_queue.push_back(random_record(8'h02, 1'b1));
+    ingress_queue.push_back(random_record(8'h02, 1'b1));
+    waited = 0;
+    while (!(pipe_egress_valid[1] === 1'b1 && !pipes[1].egress_is_stray && ingress_queue.size() == 0
+             && !presented_valid) && waited < 2000) begin
+      @(negedge clk_pipe);
+      waited++;
+    end
+    if (waited >= 2000) begin
+      report_error("pipe 1 never reported marker 1");
+    end
+    rst_pipe_n = 1'b0;
+    repeat (3) @(negedge clk_pipe);
+    rst_pipe_n = 1'b1;
+    rise_edge = pipe_edge;
+    foreach (writes_at_rise[pipe]) begin
+      writes_at_rise[pipe] = write_edges[pipe].size();
+    end
+    markers_at_rise = marker_edges.size();
+    ingress_queue.push_back(random_record(8'h00, 1'b1));
+    ingress_queue.push_back(random_record(8'h02, 1'b1));
+    pipes[1].hold_egress = 1;
+    wait_pipe_reset_done();
+    wait_markers(markers_at_rise + 1, 200);
+    pipe_wait(30);
+    if (marker_edges.size() != markers_at_rise + 1 || marker_versions[markers_at_rise] !== 1'b1) begin
+      report_error("first marker after a pipe reset missing, repeated or not version 1");
+    end
+    if (write_edges[1].size() != writes_at_rise[1]) begin
+      report_error("pipe 1 written before it reported the first marker after a pipe reset");
+    end
+    expect_register(REG_STRAY + 1, 32'd0);
+    pipes[1].hold_egress = 0;
+    wait_quiescent();
+    expect_link_order(1, writes_at_rise[1], "SR", "epoch after a reset that met an egress report");
+    report_first_after_reset(rise_edge, writes_at_rise, markers_at_rise);
+
+    // Trace model_stale_credit: pipe 0's credit for S(A) is on the wire
+    // when rst_pipe_n falls, and credits are driven while the engine is in
+    // reset. S(C), offered at once after the reset, stays unacknowledged
+    // until pipe 0 credits it.
+    ingress_queue.push_back(random_record(8'hFF, 1'b1));
+    ingress_queue.push_back(random_record(8'h01, 1'b1));
+    writes_at_rise[0] = write_edges[0].size();
+    waited = 0;
+    while (!(pipe_credit[0] === 1'b1 && write_edges[0].size() > writes_at_rise[0] && ingress_queue.size() == 0
+             && !presented_valid) && waited < 2000) begin
+      @(negedge clk_pipe);
+      waited++;
+    end
+    if (waited >= 2000) begin
+      report_error("pipe 0 never credited S(A)");
+    end
+    strays_in_reset = 1;
+    rst_pipe_n      = 1'b0;
+    repeat (3) @(negedge clk_pipe);
+    rst_pipe_n = 1'b1;
+    rise_edge  = pipe_edge;
+    foreach (writes_at_rise[pipe]) begin
+      writes_at_rise[pipe] = write_edges[pipe].size();
+    end
+    markers_at_rise = marker_edges.size();
+    ingress_queue.push_back(random_record(8'h01, 1'b0));
+    pipes[0].grant_percent = 0;
+    wait_pipe_reset_done();
+    strays_in_reset = 0;
+    waited = 0;
+    while (write_edges[0].size() == writes_at_rise[0] && waited < 200) begin
+      @(negedge clk_pipe);
+      waited++;
+    end
+    pipe_wait(20);
+    expect_register(REG_LANE + 0, 32'h0001_0001, 32'h000F_01FF);
+    expect_register(REG_STRAY + 0, 32'd0);
+    pipes[0].grant_percent = 100;
+    ingress_queue.push_back(random_record(8'h01, 1'b1));
+    wait_quiescent();
+    expect_link_order(0, writes_at_rise[0], "SSRR", "epoch after a reset that met a credit");
+    report_first_after_reset(rise_edge, writes_at_rise, markers_at_rise);
+    check_registers_quiescent();
+    set_pipes(4, 2, 60);
 
     // Writes outstanding
     for (int epoch = 0; epoch < 20; epoch++) begin
@@ -1365,10 +1568,10 @@ module tbe_tb;
     check_registers_quiescent();
   endtask
 
-  // 256 records of one epoch for one pipe, then 257
+  // Lanes full of closed and of open epochs
   task automatic run_long_epoch();
     logic [31:0] value;
-    int          waited;
+    int          markers_before;
     new_addresses(256);
     set_pipes(1, 1, 100);
 
@@ -1379,35 +1582,59 @@ module tbe_tb;
     end
     ingress_queue.push_back(random_record(8'h00, 1'b1));
     send_epoch(4, 8'h09);
-    waited = 0;
-    while (model.occupancy(3) < LANE_DEPTH && waited < 20000) begin
-      @(negedge clk_pipe);
-      waited++;
-    end
-    expect_register(REG_ERROR, 32'd0);
     wait_quiescent();
+
+    // Trace model_full_lane, case 1: every lane full of one closed epoch,
+    // which takes each epoch slot in turn. The next record needs one lane
+    // alone, whose pipe holds its egress report for a while. The record
+    // waits for that lane's first retired write and sets no error bit.
+    for (int round = 0; round < OUTSTANDING_EPOCHS; round++) begin
+      int lane = round % PIPES;
+      if (round == OUTSTANDING_EPOCHS / 2) begin
+        send_epoch(0, 8'h00);
+        wait_quiescent();
+      end
+      markers_before = marker_edges.size();
+      pipes[lane].hold_egress = 1;
+      send_epoch(LANE_DEPTH, 8'hFF);
+      ingress_queue.push_back(random_record(8'h01 << lane, 1'b1));
+      wait_markers(markers_before + 1, 5000);
+      pipe_wait(60);
+      if (!model.pending_valid || model.pending.mask != 8'h01 << lane || model.occupancy(lane) != LANE_DEPTH) begin
+        report_error($sformatf("record written while lane %0d was full of a closed epoch", lane));
+      end
+      pipes[lane].hold_egress = 0;
+      wait_quiescent();
+    end
     expect_register(REG_ERROR, 32'd0);
 
-    // Over-long: the 257th record waits for ever and sets the error bit
-    for (int index = 0; index < LANE_DEPTH + 1; index++) begin
-      ingress_queue.push_back(random_record(8'h20, 1'b0));
+    // Trace model_full_lane, case 2: every lane full of the open epoch. A
+    // record for lanes 1, 3, 4 and 6 waits for ever, sets exactly their
+    // error bits, and no marker is injected.
+    for (int index = 0; index < LANE_DEPTH; index++) begin
+      ingress_queue.push_back(random_record(8'hFF, 1'b0));
     end
+    ingress_queue.push_back(random_record(8'h5A, 1'b0));
     ingress_queue.push_back(random_record(8'h00, 1'b1));
     wait_until_stalled(20000);
+    markers_before = marker_edges.size();
     pipe_wait(600);
-    if (!model.pending_valid || model.occupancy(5) != LANE_DEPTH) begin
-      report_error("257th record of one epoch did not wait");
+    if (!model.pending_valid || model.pending.mask != 8'h5A || marker_edges.size() != markers_before) begin
+      report_error("record for full lanes of the open epoch did not wait, or a marker was injected");
     end
-    model.lane_full_error = 8'h20;
+    model.lane_full_error = 8'h5A;
     expect_register(REG_ERROR, model.error_value(), 32'h0001_FFFF);
-    read_register(REG_LANE + 5, value);
-    if (value[8:0] != LANE_DEPTH) begin
-      report_error($sformatf("LANE 5 reads %h with the lane full", value));
+    for (int lane = 0; lane < PIPES; lane++) begin
+      read_register(REG_LANE + lane, value);
+      if (value[8:0] != LANE_DEPTH) begin
+        report_error($sformatf("LANE %0d reads %h with the lane full", lane, value));
+      end
     end
 
-    // Recovery by a pipe reset
+    // Recovery by a pipe reset, with records in the first cycle after it
     ingress_queue.delete();
     pipe_reset_pulse(4, 6);
+    expect_register(REG_ERROR, 32'd0);
     send_random_epochs(6, 12, 8'hFF);
     wait_quiescent();
     check_registers_quiescent();
@@ -1559,6 +1786,40 @@ module tbe_tb;
     expect_register(REG_ERROR, 32'd0, 32'h0001_FFFF);
     pipes[6].hold_egress = 0;
     wait_quiescent();
+
+    // Trace model_read_wrap: every epoch slot in use, epochs 3 to E empty,
+    // behind a pipe 0 that is slow with credits and reports. Pipe 0 sends
+    // S(A), R(A), S(B), R(B) once each, and epoch E + 1 waits for a slot.
+    begin
+      int writes_before  = write_edges[0].size();
+      int markers_before = marker_edges.size();
+      int waited         = 0;
+      set_pipes(1, 1, 100);
+      pipes[0].credit_latency = 6;
+      pipes[0].set_drain_latency(25, pipe_edge);
+      ingress_queue.push_back(random_record(8'h01, 1'b1));
+      ingress_queue.push_back(random_record(8'h01, 1'b1));
+      for (int epoch = 3; epoch <= OUTSTANDING_EPOCHS + 1; epoch++) begin
+        ingress_queue.push_back(random_record(8'h00, 1'b1));
+      end
+      while (model.epochs_in_use() < OUTSTANDING_EPOCHS && waited < 2000) begin
+        @(negedge clk_pipe);
+        waited++;
+      end
+      if (waited >= 2000) begin
+        report_error("epoch slots never all in use behind pipe 0");
+      end
+      wait_quiescent();
+      expect_link_order(0, writes_before, "SRSR", "pipe 0 after a run of empty epochs");
+      if (marker_edges.size() != markers_before + OUTSTANDING_EPOCHS + 1) begin
+        report_error($sformatf("%0d markers for %0d epochs", marker_edges.size() - markers_before,
+                               OUTSTANDING_EPOCHS + 1));
+      end
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        pipes[pipe].credit_latency = $urandom_range(1, 4);
+        pipes[pipe].set_drain_latency($urandom_range(1, 8), pipe_edge);
+      end
+    end
 
     // Credit stalls on a few pipes
     fork
