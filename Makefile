@@ -27,7 +27,7 @@ CI_BUILD   := $(BUILD)/ci
 PLACED_DEF  = $(FLOW_BUILD)/6_place.def
 
 # Sign-off checks of every landing; coverage joins them at RTL freeze.
-CI_SIGNOFF_ONLY ?= lock,design,bench,mutants
+CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 
 FLOW_CHECK_ENV = $(FLOW_ENV) PLACED_DEF=$(PLACED_DEF) FLOW_LOGS=$(FLOW_BUILD)/logs
 
