@@ -623,6 +623,12 @@ package tbe_model_pkg;
       return {15'd0, |uncorrectable, uncorrectable, lane_full_error};
     endfunction
 
+    function logic [31:0] stray_value(int pipe);
+      int unsigned credits = (stray_credits[pipe] > 16'hFFFF) ? 16'hFFFF : stray_credits[pipe];
+      int unsigned reports = (stray_reports[pipe] > 16'hFFFF) ? 16'hFFFF : stray_reports[pipe];
+      return {16'(reports), 16'(credits)};
+    endfunction
+
     function logic [31:0] ring_status_value();
       int unsigned dropped = (ring_dropped > 16'hFFFF) ? 16'hFFFF : ring_dropped;
       int unsigned lost    = (ring_lost > 8'hFF) ? 8'hFF : ring_lost;

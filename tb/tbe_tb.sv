@@ -968,7 +968,7 @@ module tbe_tb;
     expect_register(REG_COMMITS, model.commits_count);
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       expect_register(REG_CORRECTED + pipe, model.corrected[pipe], 32'h0000_FFFF);
-      expect_register(REG_STRAY + pipe, {16'(model.stray_reports[pipe]), 16'(model.stray_credits[pipe])});
+      expect_register(REG_STRAY + pipe, model.stray_value(pipe));
       expect_register(REG_LANE + pipe, 32'd0, 32'h000F_01FF);
     end
   endtask
@@ -1013,7 +1013,7 @@ module tbe_tb;
         end
         8: begin
           expect_register(REG_CORRECTED + pipe, model.corrected[pipe], 32'h0000_FFFF);
-          expect_register(REG_STRAY + pipe, {16'(model.stray_reports[pipe]), 16'(model.stray_credits[pipe])});
+          expect_register(REG_STRAY + pipe, model.stray_value(pipe));
         end
         default: begin
           reply_t reply;
@@ -1225,6 +1225,20 @@ module tbe_tb;
     end
     wait_quiescent();
 
+    // Sixteen empty epochs, then one epoch at a time, so that each slot in
+    // turn is the oldest while it still holds a freed empty epoch. A freed
+    // slot must not be freed again, which VERSION would show.
+    for (int round = 0; round < OUTSTANDING_EPOCHS; round++) begin
+      send_epoch(0, 8'h00);
+    end
+    wait_quiescent();
+    expect_register(REG_VERSION, model.version_value({8{model.committed[0]}}, 8'h00), 32'h001F_FFFF);
+    for (int round = 0; round < OUTSTANDING_EPOCHS; round++) begin
+      send_epoch(1 + round % 3, random_mask(8'hFF));
+      wait_quiescent();
+      expect_register(REG_VERSION, model.version_value({8{model.committed[0]}}, 8'h00), 32'h001F_FFFF);
+    end
+
     // A slow pipe with no records holds each commit on its egress report
     pipes[7].set_drain_latency(40, pipe_edge);
     for (int round = 0; round < 8; round++) begin
@@ -1374,14 +1388,22 @@ module tbe_tb;
     send_epoch(8, 8'hFF);
     wait_quiescent();
 
-    // Shortest reset at every offset into a pipe-register access
+    // Shortest reset at every offset into a pipe-register access. Each read
+    // follows a read of a disarmed INJECT pattern, so that a reply that
+    // carries an earlier access's snapshot is seen.
     lost_before = lost_seen;
     for (int offset = 0; offset < 40; offset++) begin
       reply_t      reply;
       bit          answered;
       bit          write = offset % 2;
-      int unsigned commits_before = model.commits_count;
+      int unsigned commits_before;
       logic [31:0] value;
+      if (!write) begin
+        value = inject_value(offset % 8, 0, 1, 1, 'h55, 'h2A);
+        write_register(REG_INJECT, value);
+        expect_register(REG_INJECT, value);
+      end
+      commits_before = model.commits_count;
       if (write) begin
         ring_request(1, REG_INJECT, inject_value(offset % 8, 1, 0, 0, 5, 9));
       end else begin
@@ -1405,8 +1427,8 @@ module tbe_tb;
       if (!write && !reply.command[28] && reply.data !== commits_before && reply.data !== 32'd0) begin
         report_error($sformatf("COMMITS read %h across a pipe reset", reply.data));
       end
-      $display("pipe reset %0d pipe cycles into a %s: reply %s", offset, write ? "write" : "read",
-               reply.command[28] ? "lost" : "done");
+      $display("pipe reset %0d pipe cycles into a %s: reply %s, data %h", offset, write ? "write" : "read",
+               reply.command[28] ? "lost" : "done", reply.data);
       if (write) begin
         read_register(REG_INJECT, value);
         if (reply.command[28] && value[3]) begin
@@ -1522,8 +1544,7 @@ module tbe_tb;
 
   // Credits and egress reports that match nothing outstanding
   task automatic run_stray();
-    logic [31:0] value;
-    int          waited;
+    int waited;
     new_addresses(64);
     set_pipes(1, 1, 100);
     for (int epoch = 0; epoch < 3; epoch++) begin
@@ -1538,17 +1559,34 @@ module tbe_tb;
     pipe_wait(40);
     check_registers_quiescent();
 
-    // A stray credit must not let a ninth write out
-    pipes[0].stray_credits_wanted = 2;
-    pipe_wait(10);
-    pipes[0].grant_percent = 0;
-    send_epoch(20, 8'hFF);
-    pipe_wait(300);
-    read_register(REG_LANE + 0, value);
-    if (value[19:16] != LINK_CREDITS) begin
-      report_error($sformatf("LANE 0 reads %h with the pipe stalled, expected %0d writes outstanding", value, LINK_CREDITS));
+    // Stalled pipes after stray credits: seven writes outstanding on every
+    // link, then eight, and a ninth record staged behind them
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      pipes[pipe].stray_credits_wanted = 2;
     end
-    pipes[0].grant_percent = 100;
+    pipe_wait(10);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      pipes[pipe].grant_percent = 0;
+    end
+    for (int index = 0; index < LINK_CREDITS - 1; index++) begin
+      ingress_queue.push_back(random_record(8'hFF, 1'b0));
+    end
+    wait_ingress_empty();
+    pipe_wait(40);
+    for (int lane = 0; lane < PIPES; lane++) begin
+      expect_register(REG_LANE + lane, {12'd0, 4'(LINK_CREDITS - 1), 7'd0, 9'(LINK_CREDITS - 1)}, 32'h000F_01FF);
+    end
+    ingress_queue.push_back(random_record(8'hFF, 1'b0));
+    ingress_queue.push_back(random_record(8'hFF, 1'b0));
+    wait_ingress_empty();
+    pipe_wait(40);
+    for (int lane = 0; lane < PIPES; lane++) begin
+      expect_register(REG_LANE + lane, {12'd0, 4'(LINK_CREDITS), 7'd0, 9'(LINK_CREDITS + 1)}, 32'h000F_01FF);
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      pipes[pipe].grant_percent = 100;
+    end
+    send_epoch(12, 8'hFF);
     wait_quiescent();
 
     // Egress reports with the wrong version while a marker is outstanding
@@ -1565,6 +1603,23 @@ module tbe_tb;
     end
     send_epoch(8, 8'hFF);
     wait_quiescent();
+    check_registers_quiescent();
+
+    // STRAY saturates: a stray credit and a stray report on every pipe in
+    // every cycle, for more cycles than a 16-bit count holds
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      pipes[pipe].stray_credits_wanted = 32'h1_0000 + 16;
+      pipes[pipe].stray_reports_wanted = 32'h1_0000 + 16;
+    end
+    waited = 0;
+    while (pipes[PIPES - 1].stray_reports_wanted > 0 && waited < 70000) begin
+      @(negedge clk_pipe);
+      waited++;
+    end
+    pipe_wait(10);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      expect_register(REG_STRAY + pipe, 32'hFFFF_FFFF);
+    end
     check_registers_quiescent();
   endtask
 
@@ -1966,7 +2021,7 @@ module tbe_tb;
     rst_ring_n         = 1'b0;
     #0.002;
     void'($urandom(seed));
-    watchdog_ns = 60000.0;
+    watchdog_ns = (test_name == "stray") ? 150000.0 : 60000.0;
     fork
       begin
         #(watchdog_ns);
