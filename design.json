@@ -54,7 +54,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 3,
+    "seconds": 7,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=short_epochs +seed=2",

@@ -299,8 +299,10 @@ a lone word, not followed by a second one        dropped and counted in ``RING_S
 Registers of the ring domain answer at once: the reply's command word leaves
 two ``clk_ring`` cycles after the request's data word arrived. Registers of the
 pipe domain are read or written through a request and acknowledge handshake
-with two-flop synchronizers in both directions. The reply then takes up to
-about 12 ``clk_ring`` cycles, and longer while the pipe domain is in reset.
+with two-flop synchronizers in both directions. The reply's command word
+then leaves at most 16 ``clk_ring`` cycles after the request's data word
+arrived, while the pipe domain is out of reset, and later while it is in
+reset.
 
 7. Registers
 ============
@@ -319,7 +321,7 @@ Address        Name            Access  Domain  Contents
 0x01           ``SCRATCH``     RW      ring    32 bits, reset 0
 0x02           ``RING_STATUS`` RO      ring    dropped words and lost accesses
 0x03           ``ERROR``       RO      pipe    sticky error bits
-0x04           ``INJECT``      RW      pipe    SEC-DED error injection
+0x04           ``INJECT``      RW      pipe    SEC-DED error injection, reset 0
 0x05           ``VERSION``     RO      pipe    versions and markers outstanding
 0x06           ``RECORDS``     RO      pipe    records accepted, 32 bits, wraps
 0x07           ``COMMITS``     RO      pipe    epochs committed, 32 bits, wraps
