@@ -55,9 +55,9 @@ proc read_sdc_after_tree {} {
 # scan_en is held by case analysis in both modes, which hides the slew of
 # its buffer tree from the timer. Its limits are repaired and counted
 # with the case analysis lifted for that step alone.
-proc repair_design_with_scan_enable {args} {
+proc with_scan_enable_free {body} {
   unset_case_analysis [get_ports scan_en]
-  repair_design {*}$args
+  uplevel 1 $body
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -150,11 +150,11 @@ proc report_sram_clocks {stage} {
 }
 
 proc report_limits {stage} {
-  unset_case_analysis [get_ports scan_en]
-  foreach kind {max_slew max_capacitance max_fanout} {
-    puts [format "%-8s %-16s %d violations" $stage $kind [sta::${kind}_violation_count]]
+  with_scan_enable_free {
+    foreach kind {max_slew max_capacitance max_fanout} {
+      puts [format "%-8s %-16s %d violations" $stage $kind [sta::${kind}_violation_count]]
+    }
+    report_check_types -max_slew -max_capacitance -violators -digits 1
   }
-  report_check_types -max_slew -max_capacitance -violators -digits 1
-  set_case_analysis 0 [get_ports scan_en]
   report_design_area
 }

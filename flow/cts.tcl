@@ -191,7 +191,9 @@ read_sdc_after_tree
 estimate_parasitics -placement
 report_corners tree
 
-repair_design_with_scan_enable -slew_margin 10
+with_scan_enable_free {
+  repair_design -slew_margin 10
+}
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
 detailed_placement

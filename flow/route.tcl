@@ -34,14 +34,16 @@ report_corners groute
 # ==================================================================
 
 global_route -start_incremental
-repair_design_with_scan_enable -slew_margin 10
+with_scan_enable_free {
+  repair_design -slew_margin 10
+}
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 3
 detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-report_corners repaired
+report_corners grepair
 
 # The kit's technology has no antenna rules, so this is a count only.
 check_antennas -report_file $report_dir/antenna_global.rpt
@@ -56,6 +58,23 @@ detailed_route \
   -output_drc $report_dir/route_drc.rpt \
   -verbose    1
 
+# ==================================================================
+# Repair on extracted wires
+# ==================================================================
+
+# Detours of the detailed route take some nets past the slew limit. These
+# are repaired on extracted wires and routed again, scan_en's tree too.
+# Hold is aimed 10 ps past zero, because sign-off times each corner in a
+# session of its own and reads port hold paths up to 6 ps worse.
+set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
+extract_parasitics {*}$extraction -for_timing
+report_corners droute
+report_limits droute
+
+with_scan_enable_free {
+  repair_routed_timing -extract_args $extraction -design_args {-slew_margin 10} -hold_margin 10
+}
+
 check_antennas -report_file $report_dir/antenna.rpt
 
 # ==================================================================
@@ -65,6 +84,6 @@ check_antennas -report_file $report_dir/antenna.rpt
 # Extraction drops the router's patches, so the database is written first.
 write_db $flow_build/8_route.odb
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics {*}$extraction -for_timing
 report_corners route
 report_limits route
