@@ -21,6 +21,12 @@ file mkdir $report_dir
 # M1 serves pin access only, and M8 and M9 hold the grid alone.
 set_routing_layers -signal [join $route_layers -] -clock M4-M7
 
+# The grid's M5-to-M8 via stacks block the M6 tracks under every M8
+# strap, which the global router counts as free. A fifth of M6 is held
+# back for them, because unseen they left the detailed route with some
+# 6,000 shorts on M6 to clear, and 15 minutes to clear them.
+set_global_routing_layer_adjustment M6 0.20
+
 global_route \
   -guide_file             $flow_build/8_route.guide \
   -congestion_report_file $report_dir/congestion.rpt \
