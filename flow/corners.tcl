@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# corners.tcl    slow and fast corners for the back-end stages
+# corners.tcl    corners, clock arrivals and reports of later stages
 # ------------------------------------------------------------------
 
 # Kit libraries of one corner (SS, TT or FF) in the flavours of the flow.
