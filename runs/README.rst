@@ -21,4 +21,5 @@ synth-epochs        f8355f7   synthesis          --         --         --       
 place-e8            3ebdbf5   detailed place     +41.2      0          --        0 (GR)    --         --        `First placement <place_e8.rst>`_
 place-e16           ad6aa98   detailed place     +1.0       0          --        --        --         21,758    `Sixteen epochs <place_e16.rst>`_
 place-regions       ecb713e   detailed place     +21.9      0          --        0 (GR)    --         --        `Lane regions <place_regions.rst>`_
+signoff-1           c50938e   sign-off           +44.3      0          +6.3      0         104        22,627    `First sign-off <signoff_1.rst>`_
 ==================  ========  =================  =========  =========  ========  ========  =========  ========  ================================
