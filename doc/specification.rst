@@ -435,19 +435,20 @@ every gate's enable includes its domain's synchronized reset (section 7.2).
 ------------------------
 
 The core is a rectangle of 1.5:1 with its long side west to east, sized for
-50% utilization by standard cells and SRAMs together. The first estimate is
-242 x 161 um (section 11.2), and the outline is fixed at RTL freeze from the
-synthesized netlist. The regions are listed below from west to east.
+50% utilization by standard cells and SRAMs together. The first estimate was
+242 x 161 um. At RTL freeze the outline was set from the synthesized netlist
+to a core of 249.750 x 167.400 um in a die of 254.070 x 171.720 um (section
+11.2). The regions are listed below from west to east.
 
-=============  =======  =================================================================
-Region         Width    Contents
-=============  =======  =================================================================
-West strip     25 um    ingress and encoder, record register, bus stage 1, ring node, reset
-                        synchronizers
-Lane field     200 um   eight SRAMs with their lane strips, and the commit controller in a
-                        region between lanes 1 and 2 just north of the interleave band
-East strip     17 um    bus stage 2, ring output register, scan ports
-=============  =======  =================================================================
+=============  ========  =================================================================
+Region         Width     Contents
+=============  ========  =================================================================
+West strip     25 um     ingress and encoder, record register, bus stage 1, ring node, reset
+                         synchronizers
+Lane field     207.8 um  eight SRAMs with their lane strips, and the commit controller in a
+                         region between lanes 1 and 2 just north of the interleave band
+East strip     17 um     bus stage 2, ring output register, scan ports
+=============  ========  =================================================================
 
 10.2 SRAM rows
 --------------
@@ -459,14 +460,18 @@ a macro loses its tap cells. Each lane's logic is a strip 25 um wide on the pin
 side (west) of its SRAM, with its link and marker registers at the core edge.
 A lane is therefore 25 + 16.72 = 41.7 um wide. The lane pitch is the lane field
 divided by 4.5, so that four lanes and the half-pitch offset of the south row
-fill it, which gives 200 / 4.5 = 44.4 um and a 2.7 um gap to the next lane.
+fill it, which gives (249.750 - 25 - 17) / 4.5 = 46.2 um at the frozen outline
+and a 4.4 um gap to the next lane. Each lane's logic, with the drivers of its
+own pipe's ports, is placed in a region of that strip, and the regions are
+released after placement so that the clock tree and repair buffers can go
+anywhere.
 
 The north row is mirrored (MX), so that its read-data pins face the north ports
 and its write-data pins face the centre. The south row is unmirrored for the
-same reason. Two rows of 84 um SRAMs overlap by 2 x 84 - 161 = 7 um in a core
-161 um high, so the south row is offset half a pitch (22.2 um) east, and each
-south SRAM stands in the gap between two north SRAMs with 5.5 um on either
-side. No logic fits in this interleave band. The placements, in core
+same reason. Two rows of 84 um SRAMs overlap by 2 x 84 - 167.4 = 0.6 um in
+the frozen core, so the south row is offset half a pitch (23.1 um) east, and
+each south SRAM stands in the gap between two north SRAMs. No logic fits in
+this interleave band. The placements, in core
 coordinates with lane pitch p, are listed below.
 
 =======  =====  ===========  ==========================  ==================
@@ -476,8 +481,14 @@ Lanes    Row    Orientation  SRAM x, lane i              SRAM y
 4 to 7   south  R0           25 + 25 + p (i - 3.5)       0
 =======  =====  ===========  ==========================  ==================
 
-Lane 7's SRAM then ends at x = 72.2 + 3 x 44.4 + 16.7 = 222.3 um, inside the
-lane field, which ends at 225 um.
+Lane 7's SRAM then ends at x = 25 + 25 + 46.2 x 3.5 + 16.7 = 228.4 um, inside
+the lane field, which ends at 232.8 um.
+
+The 544 stage-1 flip-flops of the cell bus are fixed in columns at the west
+edge, each in the row nearest its own input pin, and the 544 stage-2
+flip-flops likewise at the east edge, each with the inverter on its output.
+They are placed by script after the scan swap and never move afterwards, which
+the kit update also requires.
 
 10.3 Routing bands and layers
 -----------------------------
@@ -580,8 +591,16 @@ Standard cells then fill 8,276 / (38,962 - 11,236) = 30% of the area outside
 the SRAMs, which leaves room for the larger cells of the kit update (section
 12). The west strip holds about 950 um2 of cells in 25 x 161 = 4,025 um2. The
 layout adds buffers, the clock trees and tap cells to about 42,000 synthesized
-cells. The final figures come at RTL freeze from the synthesized netlist, which
-replaces this table.
+cells.
+
+At RTL freeze (f8355f7, 16 outstanding epochs) the synthesized netlist holds
+50,075 cells. With every flip-flop counted at its scan size they cover
+9,557.1 um2, and with the SRAMs 20,792.9 um2. At 50% the core needs
+41,585.8 um2. The width is the square root of 1.5 x 41,585.8, which is
+249.76 um, snapped to 249.750 um on the site grid, and the height is 620 rows
+of 0.27 um, 167.400 um (41,808 um2, aspect 1.49:1), the row count being kept at
+4 modulo 8 so that the north SRAMs sit on their pin tracks. A margin of
+2.16 um on each side gives the die of 254.070 x 171.720 um.
 
 11.3 Tracks
 -----------
