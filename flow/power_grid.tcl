@@ -26,11 +26,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails reach the mesh through one strap layer, M5, so that M6 and M7
 # stay free for the bus, the broadcast trunk and the commit wires.
+# M5 straps come in VSS/VDD pairs, so that both rails are fed at the same
+# distance at every row end, the core edges and the SRAM halos included.
+# The lane strips near the SRAM interleave band get only one M8 crossing
+# per strap, which sets the 8 um pitch.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width \
-  -pitch $m5_strap_pitch -offset [expr {$m5_strap_pitch / 4}]
+  -spacing $m5_strap_spacing -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width \
   -spacing $m8_strap_spacing -pitch $m8_strap_pitch -offset $m8_strap_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width \

@@ -75,7 +75,9 @@ set bus_layer           M6
 # M5 widths come in steps of 0.096 um from 0.024 um
 set rail_width          0.018
 set m5_strap_width      0.504
-set m5_strap_pitch      12.0
+set m5_strap_pitch      8.0
+set m5_strap_spacing    1.0
+set m5_strap_offset     2.5
 set sram_strap_width    0.504
 set sram_strap_pitch    4.0
 set m8_strap_width      1.0
