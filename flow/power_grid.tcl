@@ -41,10 +41,12 @@ add_pdn_stripe -grid core -layer M9 -width $m9_strap_width \
   -spacing $m9_strap_spacing -pitch $m9_strap_pitch -offset $m9_strap_offset
 
 # The stock via arrays space V6 cuts 34 nm apart and V8 cuts too close
-# for the GDS wire check, so both stacks get a wider cut pitch.
+# for the GDS wire check, so both stacks get a wider cut pitch. The M5-to-M8
+# stacks keep seven cut rows, because their M6 pads under a full 1.0 um M8
+# strap would be 0.99 um tall against the 0.64 um limit of rule M6.W.2.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------------
@@ -56,7 +58,7 @@ define_pdn_grid -name sram -macro -cells $sram_master -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width $sram_strap_width \
   -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 4}]
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 
 pdngen
 

@@ -72,12 +72,13 @@ set bus_layer           M6
 # Power grid
 # ------------------------------------------------------------------
 
-# M5 widths come in steps of 0.096 um from 0.024 um
+# M5 widths come in steps of 0.096 um from 0.024 um. The M5 offset centres
+# the 31 strap pairs in the 249.75 um core, about 4 um in from each side.
 set rail_width          0.018
 set m5_strap_width      0.504
 set m5_strap_pitch      8.0
 set m5_strap_spacing    1.0
-set m5_strap_offset     2.5
+set m5_strap_offset     4.1
 set sram_strap_width    0.504
 set sram_strap_pitch    4.0
 set m8_strap_width      1.0
