@@ -75,6 +75,15 @@ set core_width  [snap [expr {sqrt($aspect_ratio * $core_area)}] $site_width]
 # Row count is held at 4 modulo 8, so that an MX SRAM flush with the core
 # top has its M4 pins on the 0.048 um tracks like the R0 row at the bottom.
 set core_rows   [expr {8 * round(($core_area / $core_width / $row_height - 4) / 8.0) + 4}]
+puts [format "floorplan: netlist asks for %.3f um and %d rows" $core_width $core_rows]
+
+# The outline was frozen with the RTL. A netlist that asks for another one
+# is reported, and the frozen outline is kept so that no later step moves it.
+if {abs($core_width - $frozen_core_width) > $site_width / 2 || $core_rows != $frozen_core_rows} {
+  puts "floorplan: the netlist no longer matches the frozen outline"
+}
+set core_width  $frozen_core_width
+set core_rows   $frozen_core_rows
 set core_height [expr {$core_rows * $row_height}]
 
 set die_width   [expr {$core_width + 2 * $core_margin}]

@@ -13,6 +13,10 @@ set utilization_margin  0.02
 # Die margin on both grids: 8 rows (0.27 um) and 45 M4 tracks (0.048 um)
 set core_margin         2.16
 
+# Outline frozen with the RTL at f8355f7: 249.750 x 167.400 um
+set frozen_core_width   249.750
+set frozen_core_rows    620
+
 set west_strip          25.0
 set east_strip          17.0
 set lane_strip          25.0
