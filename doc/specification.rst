@@ -629,6 +629,16 @@ measured from the block's own M9 supply pins. In a hierarchy the drops of the
 levels add, so the chip's limit is shared between its top level and this block
 (TBE integration notes, section 6).
 
+The M5 straps set the drop. In each lane strip they stop at the halo of the
+other row's SRAM, so the last 18 um of a strap beside the interleave band has
+an M8 crossing at one end only, and its rails are fed over the distance to the
+next strap of the same net. With 12 um between those straps the drop reached
+25 mV. The core grid therefore lays its M5 straps in VSS and VDD pairs, 0.504
+um wide and 1.0 um apart, on an 8 um pitch, which gives both nets a strap at
+the same distance from every row end and blocks about 14% of the M5 tracks.
+The 31 pairs are centred in the core, about 4 um in from the west and east
+edges.
+
 12. Kit update
 ==============
 
