@@ -91,3 +91,16 @@ gds: $(FLOW_BUILD)/tbe_final.gds
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODELS) $(HANDOFF_DIR)/tbe.gds $(HANDOFF_DIR)/pin_order.txt
 
 .PHONY: cts route finish gds handoff
+
+# ------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------
+
+$(FLOW_BUILD)/tbe_final.png: $(call flow_stamps,flow/picture_final.tcl flow/kit.tcl $(FLOW_BUILD)/tbe_final.def)
+	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) $(PICTURE_TOOL) flow/picture_final.tcl \
+	  > $(FLOW_BUILD)/logs/picture_final.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/picture_final.log; exit 1; }
+	@test -s $@
+
+picture-final: $(FLOW_BUILD)/tbe_final.png
+
+.PHONY: picture-final
