@@ -1,3 +1,6 @@
+# ------------------------------------------------------------------
+# scan_swapped_flops.sed    two flops of chain 2 swapped
+# ------------------------------------------------------------------
 # Swap the names of the flops at positions 4 and 5 of scan chain 2
 /^ 2 \+4 /{
   N
