@@ -2038,6 +2038,9 @@ module tbe_tb;
     wait_pipe_reset_done();
     repeat (4) @(negedge clk_ring);
 
+    // Every field of INJECT resets to 0
+    expect_register(REG_INJECT, 32'd0, 32'h007F_7F3F);
+
     case (test_name)
       "workload":     run_workload();
       "short_epochs": run_short_epochs();
