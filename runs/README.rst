@@ -22,7 +22,7 @@ place-e8            3ebdbf5   detailed place     +41.2      0          --       
 place-e16           ad6aa98   detailed place     +1.0       0          --        --        --         21,758    `Sixteen epochs <place_e16.rst>`_
 place-regions       ecb713e   detailed place     +21.9      0          --        0 (GR)    --         --        `Lane regions <place_regions.rst>`_
 signoff-1           c50938e   sign-off           +44.3      0          +6.3      0         104        22,627    `First sign-off <signoff_1.rst>`_
-ir-grid             12a6894   GDS, ir and drc    +31.5      0          +10.0     66 (GR)   0          22,533    `Grid for IR drop <ir_grid.rst>`_
-signoff-audit       0a746c8   four checks        --         --         --        --        --         --        `Constraint checks <signoff_audit.rst>`_
-signoff-2           0dcd609   sign-off           +44.8      0          +8.3      0         0          22,309    `After the grid <signoff_2.rst>`_
+ir-grid             1314c50   GDS, ir and drc    +31.5      0          +10.0     66 (GR)   0          22,533    `Grid for IR drop <ir_grid.rst>`_
+signoff-audit       04218ea   four checks        --         --         --        --        --         --        `Constraint checks <signoff_audit.rst>`_
+signoff-2           62ebcfc   sign-off           +44.8      0          +8.3      0         0          22,309    `After the grid <signoff_2.rst>`_
 ==================  ========  =================  =========  =========  ========  ========  =========  ========  ================================

@@ -10,8 +10,8 @@ Run signoff-2: after the grid rework
 ==========
 
 After run signoff-1, the slew repair on extracted wires (2cd2d8d) and the
-paired M5 straps with seven cut rows in the M5-to-M8 stacks (12a6894) went in,
-and the outline was frozen (0dcd609). The layout was rebuilt at 0dcd609 with
+paired M5 straps with seven cut rows in the M5-to-M8 stacks (1314c50) went in,
+and the outline was frozen (62ebcfc). The layout was rebuilt at 62ebcfc with
 four threads, and every check but the four of run signoff-audit was run on it
 with ``--only`` and ``--record``.
 
@@ -32,7 +32,7 @@ sign-off rule that a pending row must be removed once nothing fails under it:
    PASS  mutants      2 of 2 items passed, 2255 s
    PASS  goals        3 of 3 items passed, 0 s
 
-The row was removed in 28a0647. The main figures are listed below, from the
+The row was removed in c6181ff. The main figures are listed below, from the
 run's report.
 
 ===================================  =======================

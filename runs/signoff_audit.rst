@@ -12,7 +12,7 @@ Run signoff-audit: constraint and clock checks
 Run signoff-1 was stopped in the port audit, which a whole run makes for every
 port alone. This run took the four checks that wait on it (``sdc``,
 ``constrained``, ``exceptions`` and ``clocks``) alone, with ``--only``, on the
-routed layout of signoff-1 and the constraints at 0a746c8, which are the
+routed layout of signoff-1 and the constraints at 04218ea, which are the
 constraints of every later run.
 
 2. Results
