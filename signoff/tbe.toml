@@ -5,6 +5,10 @@
 include = "signoff/tbe.limits.toml"
 design  = "design.json"
 
+# The timing audit traces every port alone in a whole run, about 70 minutes
+# here, which the default time-out of 60 minutes cuts off under load.
+patience = 6
+
 [files]
 synth = "build/synth/tbe.v"
 def   = "build/flow/tbe_final.def"
