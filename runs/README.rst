@@ -12,7 +12,9 @@ TBE runs
 Every run that decided something is listed below, with the stage it reached.
 Times are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
 specification's uncertainty. Hold is at the fast corner. Area is standard
-cells and SRAMs. A dash marks a figure that the stage does not give.
+cells and SRAMs. A dash marks a figure that the stage does not give. The file
+``signoff.csv`` holds the main figures of run signoff-3, written by the
+sign-off command's ``--record``.
 
 ==================  ========  =================  =========  =========  ========  ========  =========  ========  ================================
 Run                 Commit    Stage reached      WNS (ps)   TNS (ps)   Hold      Overflow  DRC        Area um2  Record
@@ -25,4 +27,5 @@ signoff-1           c50938e   sign-off           +44.3      0          +6.3     
 ir-grid             1314c50   GDS, ir and drc    +31.5      0          +10.0     66 (GR)   0          22,533    `Grid for IR drop <ir_grid.rst>`_
 signoff-audit       04218ea   four checks        --         --         --        --        --         --        `Constraint checks <signoff_audit.rst>`_
 signoff-2           62ebcfc   sign-off           +44.8      0          +8.3      0         0          22,309    `After the grid <signoff_2.rst>`_
+signoff-3           c6181ff   sign-off           +44.8      0          +8.3      0         0          22,309    `Whole run <signoff_3.rst>`_
 ==================  ========  =================  =========  =========  ========  ========  =========  ========  ================================
