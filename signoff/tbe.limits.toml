@@ -111,3 +111,11 @@ max    = 5
 [[goal]]
 figure = "macro_area_um2"
 min    = 11235
+
+# Outline at RTL freeze: cells and SRAMs of the frozen netlist at 50%
+# utilization, 1.5:1, core 249.750 x 167.400 um in a die of
+# 254.070 x 171.720 um
+[[goal]]
+figure = "die_area_um2"
+min    = 43600
+max    = 43630
