@@ -64,15 +64,26 @@ proc clock_port {net} {
   return $port
 }
 
+# Clock gate that drives a clock net directly, or an empty string
+proc clock_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
 set pipe_flops {}
 set ring_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set clock [clock_port [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set clock [clock_port $clock_net]
   lassign [$inst getLocation] x y
-  set entry [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set entry [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [clock_gate $clock_net]]
   switch $clock {
     clk_pipe { lappend pipe_flops $entry }
     clk_ring { lappend ring_flops $entry }
@@ -85,6 +96,37 @@ puts "scan: [llength $pipe_flops] flops on clk_pipe, [llength $ring_flops] on cl
 # Chain order
 # ------------------------------------------------------------------
 
+# A hop between registers under different clock gates sees the skew
+# between the gated branches, and most such hops took hold buffers, while
+# hops under one gate took almost none. Each clock gate's registers in a
+# half band are therefore visited in one run, the runs ordered by their
+# mean position. Ungated registers share the tree's leaves by location,
+# so each of them stands alone at its own place.
+proc gate_runs {flops direction} {
+  set runs {}
+  set groups [dict create]
+  foreach entry $flops {
+    set gate [lindex $entry 3]
+    if {$gate eq ""} {
+      lappend runs [list [lindex $entry 1] [list $entry]]
+    } else {
+      dict lappend groups $gate $entry
+    }
+  }
+  dict for {gate members} $groups {
+    set sum 0.0
+    foreach entry $members {
+      set sum [expr {$sum + [lindex $entry 1]}]
+    }
+    lappend runs [list [expr {$sum / [llength $members]}] [lsort -real -$direction -index 1 $members]]
+  }
+  set order {}
+  foreach run [lsort -real -$direction -index 0 $runs] {
+    lappend order {*}[lindex $run 1]
+  }
+  return $order
+}
+
 # Pipe chains are bands of equal length from south to north. Each starts
 # at the east edge, runs west along the upper half of its band and comes
 # back east along the lower half, where the scan ports are.
@@ -96,8 +138,8 @@ for {set chain 0} {$chain < $pipe_chains} {incr chain} {
   set last  [expr {($chain + 1) * $total / $pipe_chains - 1}]
   set band  [lrange $by_height $first $last]
   set half  [expr {[llength $band] / 2}]
-  set lower [lsort -real -increasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
-  set upper [lsort -real -decreasing -index 1 [lrange $band $half end]]
+  set lower [gate_runs [lrange $band 0 [expr {$half - 1}]] increasing]
+  set upper [gate_runs [lrange $band $half end] decreasing]
   set order($chain) [concat $upper $lower]
 }
 
