@@ -5,6 +5,9 @@
 # Layout
 PNR    = laypnr -no_splash -no_init -exit -threads $(THREADS)
 
+# The router's own commands, behind procedures that the layout scripts call
+ROUTER_ENV = ROUTER_PROCS=tools/router.tcl
+
 # Synthesis
 SYNTH  = gatesyn
 
