@@ -12,7 +12,7 @@ set_routing_layers -signal [join $route_layers -]
 
 # Repair buffers long nets against crosstalk unless told otherwise, which
 # no limit of the block asks for and which costs routing tracks.
-set_signoff_parts -noise_cures 0
+router_no_noise_repair
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

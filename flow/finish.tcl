@@ -46,7 +46,8 @@ write_def $flow_build/tbe_final.def
 # Reports
 # ==================================================================
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_for_timing $platform_dir/rcx_patterns.rules
+read_sdc_after_tree
 report_corners final
 report_clock_spread final
 report_sram_clocks final

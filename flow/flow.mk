@@ -7,10 +7,10 @@ NETLIST      ?= $(BUILD)/synth/tbe.v
 FUNC_SDC     ?= constraints/func.sdc
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
-FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) \
+FLOW_ENV = $(ROUTER_ENV) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) \
            NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC)
 
-FLOW_COMMON = flow/kit.tcl flow/settings.tcl
+FLOW_COMMON = flow/kit.tcl flow/settings.tcl tools/router.tcl
 
 # ------------------------------------------------------------------
 # Content stamps

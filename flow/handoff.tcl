@@ -42,7 +42,9 @@ if {$handoff_part ne "views"} {
   read_sdc $model_dir/[file tail $::env(FUNC_SDC)]
   set_propagated_clock [all_clocks]
 
-  extract_parasitics -ext_model_file $handoff_rules -for_timing
+  extract_for_timing $handoff_rules
+  read_sdc $model_dir/[file tail $::env(FUNC_SDC)]
+  set_propagated_clock [all_clocks]
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   write_timing_model -library_name tbe_$handoff_part $handoff_dir/tbe_$handoff_part.lib

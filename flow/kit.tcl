@@ -3,6 +3,11 @@
 # ------------------------------------------------------------------
 
 set platform_dir $::env(PLATFORM_DIR)
+
+# The router's own commands stand behind procedures of the tool set
+if {[info exists ::env(ROUTER_PROCS)]} {
+  source $::env(ROUTER_PROCS)
+}
 set flow_build   $::env(FLOW_BUILD)
 set lib_dir      $platform_dir/lib/NLDM
 

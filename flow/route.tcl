@@ -9,7 +9,7 @@ source flow/corners.tcl
 load_corners $flow_build/7_cts.odb
 read_sdc_after_tree
 set_flow_dont_use
-set_signoff_parts -noise_cures 0
+router_no_noise_repair
 
 set report_dir $flow_build/reports
 file mkdir $report_dir
@@ -72,13 +72,17 @@ detailed_route \
 # are repaired on extracted wires and routed again, scan_en's tree too.
 # Hold is aimed 10 ps past zero, because sign-off times each corner in a
 # session of its own and reads port hold paths up to 6 ps worse.
-set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
-extract_parasitics {*}$extraction -for_timing
+# Port budgets count from the mean register arrival as the timer sees it
+# when the constraints are read, so they are read again on extracted
+# wires. Read on estimates, they set the budgets 8 ps early.
+set rules $platform_dir/rcx_patterns.rules
+extract_for_timing $rules
+read_sdc_after_tree
 report_corners droute
 report_limits droute
 
 with_scan_enable_free {
-  repair_routed_timing -extract_args $extraction -design_args {-slew_margin 10} -hold_margin 10
+  repair_on_extracted_wires $rules 10 10
 }
 
 check_antennas -report_file $report_dir/antenna.rpt
@@ -90,6 +94,7 @@ check_antennas -report_file $report_dir/antenna.rpt
 # Extraction drops the router's patches, so the database is written first.
 write_db $flow_build/8_route.odb
 
-extract_parasitics {*}$extraction -for_timing
+extract_for_timing $rules
+read_sdc_after_tree
 report_corners route
 report_limits route
