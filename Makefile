@@ -16,6 +16,7 @@ include flow/flow.mk
 include flow/back.mk
 include checks/checks.mk
 include model/model.mk
+include eco/kit.mk
 
 .PHONY: help
 

@@ -652,3 +652,131 @@ placed by script and fixed, the baseline closes with setup margin for the added
 capacitance, and the placement density leaves space for larger replacement
 cells. The ECO has its own sign-off configuration with the same limits, and the
 pre-update result stays as the baseline.
+
+The update is applied by script to copies of the installed kit files, which
+``make eco-kit`` writes to ``build/eco/kit``. No kit file is committed. The
+views are listed below.
+
+=====================  ================================  ===================================
+View                   Made from                         Change
+=====================  ================================  ===================================
+``banned_cells.txt``   Liberty of the flow's libraries   banned cells, one name a line
+``rcx_raised.rules``   the kit's extraction rules        wire capacitance of M1 to M7 x 1.10
+``set_rc_raised.tcl``  the kit's layer RC estimates      capacitance of M1 to M7 x 1.10
+=====================  ================================  ===================================
+
+12.1 Banned cells
+-----------------
+
+The foundry bans every xp33 (one-third drive) cell, and every AOI or OAI cell
+that needs three or more devices in series in its pull-up or pull-down network.
+The kit states a cell's drive only in its name, so the xp33 cells are found by
+the drive field of the name. The stack rule is derived from the ``function`` of
+every cell in each library that the flow reads (R, L and SL flavours, SS, TT
+and FF corners), as follows.
+
+1. A cell is one complementary stage when its single output is negative unate
+   in every input that it depends on. Its pull-down network conducts when the
+   output is 0. Its pull-up network conducts when the output is 1, read with
+   the inputs inverted.
+2. The longest series stack of a network is the size of the largest prime
+   implicant of its conduction function. Every network that realizes the
+   function has a conducting path through all the devices of each prime
+   implicant, so no network for the function has a shorter longest stack,
+   and the series-parallel network of an AOI or OAI gate has exactly this
+   length.
+3. A cell is an AOI or OAI cell when its pull-down function has a read-once
+   form that uses both AND and OR, that is, when its networks mix series and
+   parallel devices. The multi-level gates ``A2O1A1I``, ``A2O1A1O1I`` and
+   ``O2A1O1I`` are included.
+4. An AOI or OAI cell is banned when either stack is 3 or more.
+
+Plain NAND and NOR cells, NAND3 and NOR3 included, are one series stack and
+one parallel network and so are not AOI or OAI cells. The script keeps them,
+as the rule is issued, although a NAND3 has three devices in its pull-down.
+The non-inverting AO and OA cells, like AND and OR, are positive unate. They
+are built as an inverting stage followed by an inverter, which the Liberty
+function does not describe, and they are not AOI or OAI cells, so the script
+keeps them too. The second table below gives the stacks of their first stage,
+taken as the inverting gate of the complement, because an AO or OA cell that
+replaces a banned AOI or OAI cell may hold the same three-device stack inside
+it. The majority gate ``MAJIxp5`` (negative unate but not read-once), XOR and
+XNOR (binate) and the adder cells (two outputs) are outside the rule. A check
+that the flavours agree makes the script fail if any cell differs in function
+or verdict between R, L and SL.
+
+The tables below are written by ``eco/banned_cells.py`` from the installed
+kit. ``make eco-kit-doc`` rewrites the committed copy, and
+``make eco-kit-doc-check`` fails when the copy differs from the script's
+output.
+
+.. include:: kit_update_cells.rst
+
+12.2 Raised capacitance
+-----------------------
+
+The extraction rules are in OpenRCX format. Each table belongs to the wire
+named by its ``Metal N`` header, where N counts the routing layers of the
+technology LEF (``Metal 1`` is M1, ``Metal 9`` is M9 and ``Metal 10`` is the
+pad layer). The columns of the capacitance tables (``OVER``, ``UNDER``,
+``DIAGUNDER`` and ``OVER`` with ``UNDER``) are listed below, with their
+treatment.
+
+======  ====================================================  ==============
+Column  Content, per unit length of the table's wire          Raised
+======  ====================================================  ==============
+1       spacing to the neighbour                              no
+2       coupling to the neighbour on the same layer, or to    x 1.10 on M1
+        the diagonal neighbour above in ``DIAGUNDER``         to M7
+3       fringe, including area, to the layers or wires        x 1.10 on M1
+        above and below                                       to M7
+4       resistance                                            no
+======  ====================================================  ==============
+
+``RESOVER`` rows hold two distances and a resistance and are not changed.
+The capacitance between two layers stands in the table of the wire whose
+length it is counted on, for example ``Metal 3 OVER 2 UNDER 4``. It is raised
+whenever that wire is on M1 to M7, whatever the other layer, so ``Metal 7
+UNDER 8`` is raised. The tables of wires on M8, M9 and the pad layer stay as
+installed, including their capacitance down to M7, because the update names
+the wires of M1 to M7. M8 and M9 carry power only, so this choice changes no
+signal net.
+
+The layer RC estimates for placement, global routing and repair take the
+kit's values with the capacitance of M1 to M7 and the layer-free signal and
+clock values (``set_wire_rc``) raised by 10%. Resistances and vias are
+unchanged, and the M8 and M9 resistance that the flow adds is appended. The
+kit's M1 capacitance is a placeholder of 1e-10 pF/um and stays negligible,
+which does not matter because signals are routed on M2 to M7.
+
+12.3 Checks
+-----------
+
+The update's own checks are listed below. Each fails on a missing input, and
+each has been seen to fail on the bad case given, which its target with
+``-bad`` added runs.
+
+=====================  ==========================================  =======================================
+Target                 Limit                                       Bad case (must fail)
+=====================  ==========================================  =======================================
+``banned-count``       no banned instance in ``BANNED_NETLIST``,   ``banned_cells_one.v``, one OAI211xp5
+                       which is the final netlist unless given,    among kept cells, which must pass with
+                       counted by cell, kind and flavour           an OAI21xp5 in its place
+``rc-check``           extracted capacitance of each chosen net    the installed rules given as raised,
+                       x 1.100 +/- 0.001 from the installed to     and raised rules with M6 taken back
+                       the raised rules                            (``rcx_m6_unraised.awk``)
+``eco-kit-doc-check``  committed table equal to the script's       the table with one function changed
+                       output                                      (``kit_update_cells_stale.sed``)
+=====================  ==========================================  =======================================
+
+The capacitance check extracts the routed baseline twice and compares each
+chosen net's extracted capacitance (ground and coupling of its wires, as the
+timer sees it). The nets are found by query: the longest net with at least 80%
+of its wire on each of M2 to M7, and the median net routed on M2 alone.
+Extraction takes every wire term from the rules and adds no via or pin
+capacitance to the net, so the ratio is 1.10 to within the six-digit rounding
+of the rules (1.1000 on every chosen net of the signoff-2 layout). The
+tolerance of 0.001 follows from that, and it still fails a net with more than
+1% of its capacitance on a layer that was not raised. The load with the pin
+capacitance is reported but not judged, because pin capacitance does not
+scale and its ratio falls below 1.10 by the pins' share.
