@@ -42,6 +42,28 @@ $(FLOW_BUILD)/tbe_final.gds: $(call flow_stamps,flow/gds_merge.py $(FLOW_BUILD)/
 	@tail -n 1 $(FLOW_BUILD)/logs/gds.log
 
 # ------------------------------------------------------------------
+# Final timing
+# ------------------------------------------------------------------
+
+# Parasitics from the sign-off extractor, then each corner in a session
+# of its own, as sign-off times it
+EXTRACT_TOOL ?= openroad -no_splash -exit
+
+$(FLOW_BUILD)/tbe_final.spef: $(call flow_stamps,flow/spef.tcl $(FLOW_BUILD)/tbe_final.def)
+	$(FLOW_ENV) SPEF_DEF=$(FLOW_BUILD)/tbe_final.def SPEF_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF_OUT=$@ \
+	  $(EXTRACT_TOOL) flow/spef.tcl > $(FLOW_BUILD)/logs/spef.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/logs/spef.log; exit 1; }
+
+$(FLOW_BUILD)/reports/timing_%.txt: flow/final_timing.tcl $(FLOW_BUILD)/tbe_final.spef $(FLOW_BUILD)/9_final.odb
+	$(FLOW_ENV) TIMING_CORNER=$* TIMING_DB=$(FLOW_BUILD)/9_final.odb TIMING_SPEF=$(FLOW_BUILD)/tbe_final.spef \
+	  $(PNR) flow/final_timing.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	@mv -f $@.log $@
+
+final-timing: $(FLOW_BUILD)/reports/timing_slow.txt $(FLOW_BUILD)/reports/timing_fast.txt
+	@grep -h '^timing' $^
+
+.PHONY: final-timing
+
+# ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
 
