@@ -17,6 +17,7 @@ include flow/back.mk
 include checks/checks.mk
 include model/model.mk
 include eco/kit.mk
+include eco/eco.mk
 
 .PHONY: help
 

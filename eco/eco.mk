@@ -1,0 +1,53 @@
+# ------------------------------------------------------------------
+# eco.mk    kit update taken on the signed-off database
+# ------------------------------------------------------------------
+
+ECO_VIEWS = $(ECO_KIT)/banned_cells.txt $(ECO_KIT)/rcx_raised.rules $(ECO_KIT)/set_rc_raised.tcl
+ECO_ENV   = $(FLOW_ENV) ECO_BUILD=$(ECO_BUILD) ECO_KIT=$(ECO_KIT)
+ECO_COMMON = eco/common.tcl $(BACK_COMMON) $(ECO_VIEWS)
+
+# ==================================================================
+# Steps
+# ==================================================================
+
+$(ECO_BUILD)/1_replace.odb: $(call flow_stamps,eco/replace.tcl $(ECO_COMMON) $(FLOW_BUILD)/9_final.odb $(FUNC_SDC))
+	@mkdir -p $(ECO_BUILD)/logs
+	$(ECO_ENV) $(PNR) -log $(ECO_BUILD)/logs/1_replace.log eco/replace.tcl
+
+$(ECO_BUILD)/2_route.odb: $(call flow_stamps,eco/route.tcl $(ECO_COMMON) $(ECO_BUILD)/1_replace.odb)
+	$(ECO_ENV) $(PNR) -log $(ECO_BUILD)/logs/2_route.log eco/route.tcl
+
+$(ECO_BUILD)/3_repair.odb: $(call flow_stamps,eco/repair.tcl $(ECO_COMMON) $(ECO_BUILD)/2_route.odb $(FUNC_SDC))
+	$(ECO_ENV) $(PNR) -log $(ECO_BUILD)/logs/3_repair.log eco/repair.tcl
+
+$(ECO_BUILD)/eco_final.odb: $(call flow_stamps,eco/finish.tcl $(ECO_COMMON) $(ECO_BUILD)/3_repair.odb $(FUNC_SDC))
+	$(ECO_ENV) $(PNR) -log $(ECO_BUILD)/logs/4_finish.log eco/finish.tcl
+
+$(ECO_BUILD)/tbe_eco.def: $(ECO_BUILD)/eco_final.odb
+	@test -s $@
+
+$(ECO_BUILD)/tbe_eco.gds: $(call flow_stamps,flow/gds_merge.py $(ECO_BUILD)/tbe_eco.def)
+	$(KLAYOUT_PYTHON) flow/gds_merge.py --tech $(GDS_TECH) --def $(ECO_BUILD)/tbe_eco.def \
+	  --lef $(GDS_LEFS) --gds $(GDS_CELLS) --black-box fakeram_256x128 --out $@ \
+	  > $(ECO_BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(ECO_BUILD)/logs/gds.log; exit 1; }
+	@tail -n 1 $(ECO_BUILD)/logs/gds.log
+
+# ==================================================================
+# Final timing on raised wires
+# ==================================================================
+
+$(ECO_BUILD)/tbe_eco.spef: $(call flow_stamps,flow/spef.tcl $(ECO_BUILD)/tbe_eco.def $(ECO_KIT)/rcx_raised.rules)
+	$(FLOW_ENV) SPEF_DEF=$(ECO_BUILD)/tbe_eco.def SPEF_RULES=$(ECO_KIT)/rcx_raised.rules SPEF_OUT=$@ \
+	  $(EXTRACT_TOOL) flow/spef.tcl > $(ECO_BUILD)/logs/spef.log 2>&1 || { tail -n 20 $(ECO_BUILD)/logs/spef.log; exit 1; }
+
+$(ECO_BUILD)/reports/timing_%.txt: flow/final_timing.tcl $(ECO_BUILD)/tbe_eco.spef $(ECO_BUILD)/eco_final.odb
+	$(FLOW_ENV) TIMING_CORNER=$* TIMING_DB=$(ECO_BUILD)/eco_final.odb TIMING_SPEF=$(ECO_BUILD)/tbe_eco.spef \
+	  $(PNR) flow/final_timing.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	@mv -f $@.log $@
+
+eco-timing: $(ECO_BUILD)/reports/timing_slow.txt $(ECO_BUILD)/reports/timing_fast.txt
+	@grep -h '^timing' $^
+
+eco: $(ECO_BUILD)/tbe_eco.gds $(ECO_BUILD)/eco_final.netlist.v
+
+.PHONY: eco eco-timing
