@@ -18,6 +18,7 @@ include checks/checks.mk
 include model/model.mk
 include eco/kit.mk
 include eco/eco.mk
+include checks/eco_checks.mk
 
 .PHONY: help
 
@@ -33,7 +34,8 @@ CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 
 FLOW_CHECK_ENV = $(FLOW_ENV) PLACED_DEF=$(PLACED_DEF) FLOW_LOGS=$(FLOW_BUILD)/logs
 
-test: ci-signoff flow-check flow-check-bad placed-equiv early-signoff floorplan-check floorplan-check-bad
+test: ci-signoff flow-check flow-check-bad placed-equiv early-signoff floorplan-check floorplan-check-bad \
+      eco-kit-doc-check eco-kit-doc-check-bad banned-count-bad
 	@echo "test: passed"
 
 ci-signoff:
@@ -79,16 +81,41 @@ early-signoff: $(FLOW_BUILD)/6_place.odb
 # Sign-off
 # ------------------------------------------------------------------
 
-SIGNOFF_OUT   := $(BUILD)/signoff/tbe
-FINAL_NETLIST := $(FLOW_BUILD)/9_final.netlist.v
+SIGNOFF_JOBS    ?= 4
+SIGNOFF_ARGS    ?=
+SIGNOFF_OUT     := $(BUILD)/signoff/tbe
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/tbe_eco
+FINAL_NETLIST   := $(FLOW_BUILD)/9_final.netlist.v
+ECO_NETLIST     := $(ECO_BUILD)/eco_final.netlist.v
 
-# The whole sign-off run, then the project's own checks on the final
-# netlist. Either failing fails the target, after both have run.
-signoff: $(FLOW_BUILD)/tbe_final.def $(FLOW_BUILD)/tbe_final.gds $(FINAL_NETLIST)
-	@mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/tbe.toml -j $(THREADS) --out $(SIGNOFF_OUT) \
-	  > $(SIGNOFF_OUT).log 2>&1; echo $$? > $(SIGNOFF_OUT).status; tail -n 80 $(SIGNOFF_OUT).log
-	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(FINAL_NETLIST) SLVT_INPUT=$(FLOW_BUILD)/tbe_final.def; \
-	  own=$$?; exit $$(( $$(cat $(SIGNOFF_OUT).status) | own ))
+BASELINE_VIEWS := $(FLOW_BUILD)/tbe_final.def $(FLOW_BUILD)/tbe_final.gds $(FINAL_NETLIST)
+ECO_FINAL      := $(ECO_BUILD)/tbe_eco.def $(ECO_BUILD)/tbe_eco.gds $(ECO_NETLIST) $(ECO_VIEWS)
 
-.PHONY: signoff
+# $(call signoff_run,CONFIGURATION,OUT)
+signoff_run = signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(2) > $(2).log 2>&1; echo $$? > $(2).status
+
+# $(call own_checks_run,NETLIST,DEF,LOG)
+own_checks_run = $(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(1) SLVT_INPUT=$(2) > $(3) 2>&1
+
+# The baseline and the kit-update ECO are signed off side by side, each by
+# the whole sign-off run, and then the own checks run on both final
+# netlists. Anything failing fails the target, after all have run.
+signoff: $(BASELINE_VIEWS) $(ECO_FINAL)
+	@mkdir -p $(BUILD)/signoff
+	$(call signoff_run,signoff/tbe.toml,$(SIGNOFF_OUT)) & \
+	$(call signoff_run,signoff/tbe_eco.toml,$(ECO_SIGNOFF_OUT)) & \
+	wait
+	@tail -n 40 $(SIGNOFF_OUT).log; tail -n 40 $(ECO_SIGNOFF_OUT).log
+	@failed=0; \
+	$(call own_checks_run,$(FINAL_NETLIST),$(FLOW_BUILD)/tbe_final.def,$(BUILD)/signoff/own_baseline.log) || failed=1; \
+	$(call own_checks_run,$(ECO_NETLIST),$(ECO_BUILD)/tbe_eco.def,$(BUILD)/signoff/own_eco.log) || failed=1; \
+	$(MAKE) --no-print-directory banned-count BANNED_NETLIST=$(ECO_NETLIST) > $(BUILD)/signoff/banned_eco.log 2>&1 || failed=1; \
+	$(MAKE) --no-print-directory frozen-check > $(BUILD)/signoff/frozen_eco.log 2>&1 || failed=1; \
+	grep -h -E '^(SCAN SHIFT|RESET XCHECK|SLVT|BANNED|FROZEN) ' $(BUILD)/signoff/own_baseline.log \
+	  $(BUILD)/signoff/own_eco.log $(BUILD)/signoff/banned_eco.log $(BUILD)/signoff/frozen_eco.log; \
+	exit $$(( $$(cat $(SIGNOFF_OUT).status) | $$(cat $(ECO_SIGNOFF_OUT).status) | failed ))
+
+# Bad cases of the ECO's own checks, on the routed baseline
+eco-checks-bad: banned-count-bad frozen-check-bad rc-check-bad eco-kit-doc-check-bad
+
+.PHONY: signoff eco-checks-bad
