@@ -67,18 +67,23 @@ final-timing: $(FLOW_BUILD)/reports/timing_slow.txt $(FLOW_BUILD)/reports/timing
 # Hand-off views
 # ------------------------------------------------------------------
 
+# The views come from the post-ECO database, timed on the raised rules.
+ECO_BUILD      ?= $(BUILD)/eco
+ECO_KIT        ?= $(ECO_BUILD)/kit
 HANDOFF_DIR    ?= $(BUILD)/handoff
-HANDOFF_SOURCE ?= $(FLOW_BUILD)/9_final.odb
-HANDOFF_GDS    ?= $(FLOW_BUILD)/tbe_final.gds
-HANDOFF_RULES  ?= $(PLATFORM_DIR)/rcx_patterns.rules
+HANDOFF_SOURCE ?= $(ECO_BUILD)/eco_final.odb
+HANDOFF_GDS    ?= $(ECO_BUILD)/tbe_eco.gds
+HANDOFF_SPEF   ?= $(ECO_BUILD)/tbe_eco.spef
+HANDOFF_RULES  ?= $(ECO_KIT)/rcx_raised.rules
 HANDOFF_STAMPS := $(call flow_stamps,flow/handoff.tcl $(BACK_COMMON) $(HANDOFF_SOURCE) \
                     $(HANDOFF_RULES) $(FUNC_SDC) $(SHIFT_SDC))
 
 HANDOFF_ENV = $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SOURCE=$(HANDOFF_SOURCE) \
               HANDOFF_RULES=$(HANDOFF_RULES) SHIFT_SDC=$(SHIFT_SDC)
 
-HANDOFF_VIEWS  := $(addprefix $(HANDOFF_DIR)/,tbe.lef tbe.v tbe.spef tbe_func.sdc tbe_shift.sdc)
+HANDOFF_VIEWS  := $(addprefix $(HANDOFF_DIR)/,tbe.lef tbe.v tbe_func.sdc tbe_shift.sdc)
 HANDOFF_MODELS := $(addprefix $(HANDOFF_DIR)/,tbe_ss.lib tbe_tt.lib tbe_ff.lib)
+HANDOFF_SPEFS  := $(addprefix $(HANDOFF_DIR)/,tbe_ss.spef tbe_tt.spef tbe_ff.spef)
 
 $(HANDOFF_VIEWS) &: $(HANDOFF_STAMPS)
 	@mkdir -p $(HANDOFF_DIR)/logs
@@ -87,6 +92,12 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_STAMPS)
 $(HANDOFF_DIR)/tbe_%.lib: $(HANDOFF_STAMPS)
 	@mkdir -p $(HANDOFF_DIR)/logs
 	$(HANDOFF_ENV) HANDOFF_PART=$* $(PNR) -log $(HANDOFF_DIR)/logs/model_$*.log flow/handoff.tcl
+
+# The kit has one set of extraction rules, so each corner's file holds the
+# sign-off extractor's parasitics of the final layout.
+$(HANDOFF_DIR)/tbe_%.spef: $(HANDOFF_SPEF)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
 
 $(HANDOFF_DIR)/tbe.gds: $(HANDOFF_GDS)
 	@mkdir -p $(HANDOFF_DIR)
@@ -110,7 +121,7 @@ finish: $(FLOW_BUILD)/9_final.odb
 
 gds: $(FLOW_BUILD)/tbe_final.gds
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODELS) $(HANDOFF_DIR)/tbe.gds $(HANDOFF_DIR)/pin_order.txt
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODELS) $(HANDOFF_SPEFS) $(HANDOFF_DIR)/tbe.gds $(HANDOFF_DIR)/pin_order.txt
 
 .PHONY: cts route finish gds handoff
 

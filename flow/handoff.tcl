@@ -60,9 +60,6 @@ if {$handoff_part ne "views"} {
   write_abstract_lef -bloat_occupied_layers $handoff_dir/tbe.lef
   write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $handoff_dir/tbe.v
 
-  extract_parasitics -ext_model_file $handoff_rules
-  write_spef $handoff_dir/tbe.spef
-
   # Constraints as applied to the final layout, with the port budgets
   # resolved against its own clock arrivals
   set ::clock_tree_built 1
