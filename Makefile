@@ -111,11 +111,17 @@ signoff: $(BASELINE_VIEWS) $(ECO_FINAL)
 	$(call own_checks_run,$(ECO_NETLIST),$(ECO_BUILD)/tbe_eco.def,$(BUILD)/signoff/own_eco.log) || failed=1; \
 	$(MAKE) --no-print-directory banned-count BANNED_NETLIST=$(ECO_NETLIST) > $(BUILD)/signoff/banned_eco.log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory frozen-check > $(BUILD)/signoff/frozen_eco.log 2>&1 || failed=1; \
-	grep -h -E '^(SCAN SHIFT|RESET XCHECK|SLVT|BANNED|FROZEN) ' $(BUILD)/signoff/own_baseline.log \
-	  $(BUILD)/signoff/own_eco.log $(BUILD)/signoff/banned_eco.log $(BUILD)/signoff/frozen_eco.log; \
+	$(MAKE) --no-print-directory eco-equiv > $(BUILD)/signoff/equiv_eco.log 2>&1 || failed=1; \
+	grep -h -E '^(SCAN SHIFT|RESET XCHECK|SLVT|BANNED|FROZEN) |Verdict' $(BUILD)/signoff/own_baseline.log \
+	  $(BUILD)/signoff/own_eco.log $(BUILD)/signoff/banned_eco.log $(BUILD)/signoff/frozen_eco.log \
+	  $(BUILD)/signoff/equiv_eco.log; \
 	exit $$(( $$(cat $(SIGNOFF_OUT).status) | $$(cat $(ECO_SIGNOFF_OUT).status) | failed ))
+
+# The post-ECO netlist against the RTL
+eco-equiv: $(ECO_NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_DIR=$(ECO_BUILD)/equiv
 
 # Bad cases of the ECO's own checks, on the routed baseline
 eco-checks-bad: banned-count-bad frozen-check-bad rc-check-bad eco-kit-doc-check-bad
 
-.PHONY: signoff eco-checks-bad
+.PHONY: signoff eco-equiv eco-checks-bad
