@@ -119,6 +119,15 @@ timing model. The chip's clock tree must balance the engine's clock pins against
 the pipes and the traffic manager with that insertion delay, because any skew
 between them is taken from the budgets of section 4.
 
+Scan has 16 chains, each from ``scan_in[N]`` to ``scan_out[N]`` on the east
+edge. Chains 0 to 14 run on ``clk_pipe`` with 1,067 or 1,068 flip-flops each,
+and chain 15 runs on ``clk_ring`` with 233. The kit's scan flip-flop has only
+an inverted output, so every stage inverts the data, and the chain list of the
+hand-off gives each flip-flop's position and parity. With ``scan_en`` high
+every clock gate passes its clock. The shift mode and its port budgets are in
+``tbe_shift.sdc``. Every chain ends on a register with a reset, so each
+``scan_out`` is known in functional operation once the resets have acted.
+
 6. Power and IR drop
 ====================
 
@@ -145,11 +154,14 @@ Abstract             ``tbe.lef``                    block LEF with pins, obstruc
 Timing model         ``tbe_ss.lib``,                Liberty timing model for the func mode at each
                      ``tbe_tt.lib``,                corner
                      ``tbe_ff.lib``
-Parasitics           ``tbe.spef``                   extracted with the raised M1 to M7 capacitance of
-                                                    the kit update
+Parasitics           ``tbe_ss.spef``,               extracted with the raised M1 to M7 capacitance of
+                     ``tbe_tt.spef``,               the kit update, by the sign-off extractor; the kit
+                     ``tbe_ff.spef``                has one set of rules, so the three are the same
 Constraints          ``tbe_func.sdc``,              SDC for each mode
                      ``tbe_shift.sdc``
 Pin order            ``pin_order.txt``              edge, port, layer and position of every pin
+Scan chains          ``scan_chains.txt``            clock and length of each chain, and each
+                                                    flip-flop's position and parity
 ===================  =============================  ==================================================
 
 The pre-update result is kept as the baseline in the project's runs and is not

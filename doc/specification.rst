@@ -420,8 +420,10 @@ so the master can see that it happened.
 Full scan uses 16 chains: chains 0 to 14 on ``clk_pipe`` and chain 15 on
 ``clk_ring``, so that no chain mixes clocks and no lock-up latch is needed. The
 chains are stitched by location after the first global placement, with their
-ports on the east edge. At the area estimate each pipe-clock chain holds about
-1,000 flip-flops. ``scan_en`` reaches every scan flip-flop and clock gate
+ports on the east edge. Within a chain, the flip-flops of one clock gate are
+visited in one run, because a hop between two gated branches of the tree needs
+hold buffers where a hop under one gate needs none. Each pipe-clock chain holds
+1,067 or 1,068 flip-flops and the ring chain 233. ``scan_en`` reaches every scan flip-flop and clock gate
 through a buffer tree.
 
 Clock gating uses ``tbe_clock_gate`` around the kit's ``ICGx*`` cells, on every

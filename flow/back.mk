@@ -103,6 +103,12 @@ $(HANDOFF_DIR)/tbe.gds: $(HANDOFF_GDS)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
+# The stitch stage writes the chain list, and no later stage or the ECO
+# changes a chain.
+$(HANDOFF_DIR)/scan_chains.txt: $(FLOW_BUILD)/5_stitch.odb
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_BUILD)/scan_chains.txt $@
+
 # The pin stage writes the order beside its database, and no later stage
 # moves a pin.
 $(HANDOFF_DIR)/pin_order.txt: $(FLOW_BUILD)/2_pins.odb
@@ -121,7 +127,8 @@ finish: $(FLOW_BUILD)/9_final.odb
 
 gds: $(FLOW_BUILD)/tbe_final.gds
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODELS) $(HANDOFF_SPEFS) $(HANDOFF_DIR)/tbe.gds $(HANDOFF_DIR)/pin_order.txt
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODELS) $(HANDOFF_SPEFS) $(HANDOFF_DIR)/tbe.gds $(HANDOFF_DIR)/pin_order.txt \
+         $(HANDOFF_DIR)/scan_chains.txt
 
 .PHONY: cts route finish gds handoff
 
