@@ -48,6 +48,18 @@ $(ECO_BUILD)/reports/timing_%.txt: flow/final_timing.tcl $(ECO_BUILD)/tbe_eco.sp
 eco-timing: $(ECO_BUILD)/reports/timing_slow.txt $(ECO_BUILD)/reports/timing_fast.txt
 	@grep -h '^timing' $^
 
+# ==================================================================
+# Picture
+# ==================================================================
+
+$(ECO_BUILD)/tbe_eco.png: $(call flow_stamps,flow/picture_final.tcl flow/kit.tcl $(ECO_BUILD)/tbe_eco.def)
+	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) PICTURE_DEF=$(ECO_BUILD)/tbe_eco.def PICTURE_PNG=$@ \
+	  $(PICTURE_TOOL) flow/picture_final.tcl > $(ECO_BUILD)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_BUILD)/logs/picture.log; exit 1; }
+	@test -s $@
+
+picture-eco: $(ECO_BUILD)/tbe_eco.png
+
 eco: $(ECO_BUILD)/tbe_eco.gds $(ECO_BUILD)/eco_final.netlist.v
 
-.PHONY: eco eco-timing
+.PHONY: eco eco-timing picture-eco
