@@ -140,7 +140,8 @@ Run                 Traffic
                     version
 ``long_epoch``      a legal 256-record epoch and an over-long one
 ``ecc``             single and double errors injected on the write and on the retired
-                    read, with corrections read over the ring
+                    read, every bit position in every lane, corrections read over the
+                    ring, and ``CORRECTED`` of lane 4 driven to saturation
 ``stress``          every epoch slot in use, a lane full of closed epochs, random
                     credit stalls and register traffic throughout
 ``ring_rules``      ring requests that break the master rule, frames of other nodes

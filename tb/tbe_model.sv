@@ -623,6 +623,10 @@ package tbe_model_pkg;
       return {15'd0, |uncorrectable, uncorrectable, lane_full_error};
     endfunction
 
+    function logic [31:0] corrected_value(int pipe);
+      return (corrected[pipe] > 16'hFFFF) ? 32'h0000_FFFF : corrected[pipe];
+    endfunction
+
     function logic [31:0] stray_value(int pipe);
       int unsigned credits = (stray_credits[pipe] > 16'hFFFF) ? 16'hFFFF : stray_credits[pipe];
       int unsigned reports = (stray_reports[pipe] > 16'hFFFF) ? 16'hFFFF : stray_reports[pipe];

@@ -649,6 +649,7 @@ module tbe_tb;
   int unsigned request_records;
   int unsigned request_commits;
   int     lost_seen;
+  int     pipe_reply_cycles[int];
 
   function automatic bit register_listed(int register);
     return register <= 'h1F;
@@ -740,9 +741,14 @@ module tbe_tb;
         report_error($sformatf("ring register %h answered %0d cycles after its data word, expected 2",
                                register, reply.command_edge - request_data_arrival));
       end
-    end else if (!lost_allowed && reply.command_edge > request_data_arrival + PIPE_REPLY_LIMIT) begin
-      report_error($sformatf("pipe register %h answered %0d cycles after its data word",
-                             register, reply.command_edge - request_data_arrival));
+    end else begin
+      if (!lost_allowed && reply.command_edge > request_data_arrival + PIPE_REPLY_LIMIT) begin
+        report_error($sformatf("pipe register %h answered %0d cycles after its data word",
+                               register, reply.command_edge - request_data_arrival));
+      end
+      if (!reply.command[28]) begin
+        pipe_reply_cycles[int'(reply.command_edge - request_data_arrival)]++;
+      end
     end
     if (!register_listed(register) && !write && reply.data !== 32'd0) begin
       report_error($sformatf("unlisted register %h read %h", register, reply.data));
@@ -967,7 +973,7 @@ module tbe_tb;
     expect_register(REG_RECORDS, model.records_accepted);
     expect_register(REG_COMMITS, model.commits_count);
     for (int pipe = 0; pipe < PIPES; pipe++) begin
-      expect_register(REG_CORRECTED + pipe, model.corrected[pipe], 32'h0000_FFFF);
+      expect_register(REG_CORRECTED + pipe, model.corrected_value(pipe), 32'h0000_FFFF);
       expect_register(REG_STRAY + pipe, model.stray_value(pipe));
       expect_register(REG_LANE + pipe, 32'd0, 32'h000F_01FF);
     end
@@ -1012,7 +1018,7 @@ module tbe_tb;
           expect_register(REG_INJECT, value, 32'h007F_7F3F);
         end
         8: begin
-          expect_register(REG_CORRECTED + pipe, model.corrected[pipe], 32'h0000_FFFF);
+          expect_register(REG_CORRECTED + pipe, model.corrected_value(pipe), 32'h0000_FFFF);
           expect_register(REG_STRAY + pipe, model.stray_value(pipe));
         end
         default: begin
@@ -1695,6 +1701,20 @@ module tbe_tb;
     check_registers_quiescent();
   endtask
 
+  // Lane 4 stands for all eight, which share one counter design. The run
+  // goes three injections past the top of the count.
+  localparam int          SATURATION_LANE = 4;
+  localparam int unsigned SATURATION_END  = 32'h1_0006;
+
+  // One single-bit error, injected on the write of the lane's next record
+  // and corrected on both of its reads. The record is offered only after
+  // the reply, so that no arm is replaced before a record has taken it.
+  task automatic inject_on_next_record(int lane, int bit_a, bit eoe);
+    write_register(REG_INJECT, inject_value(lane, 1, 0, 0, bit_a, 0));
+    ingress_queue.push_back(random_record(8'h01 << lane, eoe));
+    model.corrected[lane] += 2;
+  endtask
+
   // SEC-DED errors injected on the write and on the retired read
   task automatic run_ecc();
     logic [31:0] value;
@@ -1757,6 +1777,15 @@ module tbe_tb;
     wait_quiescent();
     check_registers_quiescent();
 
+    // Every bit position in every lane
+    for (int lane = 0; lane < PIPES; lane++) begin
+      for (int position = 0; position < 128; position++) begin
+        inject_on_next_record(lane, position, position % 16 == 15);
+      end
+    end
+    wait_quiescent();
+    check_registers_quiescent();
+
     // Double errors, on the write in even lanes and on the retired read in
     // odd ones: the lane stops at the word and no later marker is injected
     for (int lane = 0; lane < PIPES; lane++) begin
@@ -1791,6 +1820,17 @@ module tbe_tb;
       ingress_queue.delete();
       pipe_reset_pulse(4, 8);
       wait_quiescent();
+    end
+    check_registers_quiescent();
+
+    // CORRECTED saturates, two corrections for each write of INJECT
+    for (int index = 0; model.corrected[SATURATION_LANE] < SATURATION_END; index++) begin
+      inject_on_next_record(SATURATION_LANE, index % 128, index % 16 == 15);
+      if (model.corrected[SATURATION_LANE] == 32'hFFFE || model.corrected[SATURATION_LANE] >= 32'h1_0000) begin
+        ingress_queue.push_back(random_record(8'h00, 1'b1));
+        wait_quiescent();
+        expect_register(REG_CORRECTED + SATURATION_LANE, model.corrected_value(SATURATION_LANE), 32'h0000_FFFF);
+      end
     end
     check_registers_quiescent();
   endtask
@@ -2000,6 +2040,9 @@ module tbe_tb;
     if (model.latency_count > 0) begin
       $display("FIGURE commit_latency_cycles %0d", model.worst_latency);
     end
+    foreach (pipe_reply_cycles[cycles]) begin
+      $display("pipe-register replies %0d ring cycles after the data word: %0d", cycles, pipe_reply_cycles[cycles]);
+    end
     $display("run %s: %0d records, %0d commits, %0d bus cycles checked, %0d errors",
              test_name, transfer_edges.size(), model.latency_count, bus_checked, error_count);
     if (error_count == 0) begin
@@ -2021,7 +2064,11 @@ module tbe_tb;
     rst_ring_n         = 1'b0;
     #0.002;
     void'($urandom(seed));
-    watchdog_ns = (test_name == "stray") ? 150000.0 : 60000.0;
+    case (test_name)
+      "stray":  watchdog_ns = 150000.0;
+      "ecc":    watchdog_ns = 2000000.0;
+      default:  watchdog_ns = 60000.0;
+    endcase
     fork
       begin
         #(watchdog_ns);
