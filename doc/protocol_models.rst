@@ -15,9 +15,11 @@ protocol as messages between the engine and two pipes: records, shadow and
 retired writes, credits, markers and egress reports, with the two table
 copies of every pipe. The lane pipeline model (``model/lane_pipeline.m``)
 holds one staging lane cycle by cycle, with its staging pointers, epoch
-tracker, read path, link sender and the fixed commit stages.
+tracker, read path, link sender and the fixed commit stages. A cut-down copy
+of the message model (``model/messages_small.m``) has no table contents and
+is used for the liveness check, which does not finish on the full model.
 
-Both models are in the Murphi language and are run by ``make model``, which
+The models are in the Murphi language and are run by ``make model``, which
 is not part of CI. Each model is checked at the smallest size at which
 requests collide on a lane, an epoch slot and a credit.
 
@@ -44,7 +46,10 @@ link order                 S(N), R(N), S(N+1) on the link, and no write after   
 freeing                    a staged word is freed only by the credit of its own   lane
                            retired write
 markers                    at most one marker outstanding on a pipe               lane
-deadlock                   no reachable state without a way forward               both
+deadlock                   no reachable state without a way forward               all
+liveness                   from every reachable state, every epoch accepted so    messages
+                           far can still be committed and retired in every        (small),
+                           pipe                                                   lane
 =========================  =====================================================  ===========
 
 The message model checks deadlock as a state with no enabled rule, or only
@@ -52,37 +57,47 @@ rules that leave it unchanged. An uncorrectable word or a full lane blocks the
 engine by specification, so in those states the model allows a pipe-domain
 reset as the recovery. The lane model checks that from every reachable state a
 state with no epoch staged can still be reached, unless the lane is full of
-its open epoch.
+its open epoch. The small message model checks that from every reachable
+state the engine can still reach a state in which it is out of reset, no
+epoch is open and no epoch slot is in use in any pipe. That rules out a
+livelock, a cycle of writes, credits or markers that never lets an epoch
+retire, which the deadlock check does not see.
 
 3. Sizes and results
 ====================
 
-The sizes of the two models are listed below. The lane and read-ahead depths
+The sizes of the models are listed below. The lane and read-ahead depths
 are cut down from 256 and ``READ_AHEAD`` = 8 to keep each run under five
 minutes.
 
-=======================  ===============================  =====================
-Size                     Messages                         Lane pipeline
-=======================  ===============================  =====================
-pipes                    2                                1, others as one flag
-table addresses          2                                none
-epoch slots              3                                3
-link credits             2                                2
-staged records per lane  2                                3
-read-ahead buffer        none                             2
-pipe-domain resets       one, and one after each error    none
-=======================  ===============================  =====================
+=======================  =============================  ===========================  =====================
+Size                     Messages                       Messages, small              Lane pipeline
+=======================  =============================  ===========================  =====================
+pipes                    2                              2                            1, others as one flag
+table addresses          2                              none                         none
+epoch slots              3                              3                            3
+link credits             2                              2                            2
+staged records per lane  2                              2                            3
+read-ahead buffer        none                           none                         2
+pipe-domain resets       one, and one after each error  one                          none
+uncorrectable words      one between resets             one, before the reset        none
+=======================  =============================  ===========================  =====================
 
 The results below come from ``make model`` with ``THREADS`` = 4 on the
 project machine (15 cores). The verifier is compiled with ``-O2 -mcx16``. The
-whole target, the deliberate bugs included, takes about 3 minutes.
+whole target, the deliberate bugs included, takes about 3.5 minutes. Rumur
+decides a liveness property in a pass on one thread after the search. With the
+same property, the full message model finished its search in 155 s, and its
+liveness pass had settled about 1.2 million of the 6.8 million states when the
+300 s limit stopped it.
 
-=============  =========  ===========  ==========  ========
-Model          States     Rules fired  Run time    Result
-=============  =========  ===========  ==========  ========
-messages       6,809,288  53,797,486   155-172 s   no error
-lane pipeline  220,690    613,384      7 s         no error
-=============  =========  ===========  ==========  ========
+================  =========  ===========  ==========  ===================================
+Model             States     Rules fired  Run time    Result
+================  =========  ===========  ==========  ===================================
+messages          6,809,288  53,797,486   152-172 s   no error
+messages, small   71,832     430,110      3-4 s       no error, liveness proved
+lane pipeline     220,690    613,384      6-7 s       no error, liveness proved
+================  =========  ===========  ==========  ===================================
 
 The cases below were reached in those runs, counted as the states in which
 each was seen.
@@ -107,6 +122,8 @@ Patch                     Model          Error reported
 ========================  =============  ========================================================
 model_empty_epoch         messages       write to a copy that packets ahead of the marker still read
 model_stale_pulse         messages       credit count matches the writes held by the pipe (fails)
+model_retire_replay       messages,      liveness property "every epoch can commit and retire" violated
+                          small
 model_commit_flag         lane pipeline  second marker while one is outstanding
 model_read_wrap           lane pipeline  read of a word that was already freed, or a shadow write
                                          before the egress report of the previous marker, as the
@@ -228,15 +245,31 @@ the other model where stated.
 * Opcodes, entry values, SEC-DED correction, error injection and the ring are
   left out.
 * Throughput and commit latency are not measured. The bench measures both.
-* The message model checks for states with no way forward but not for cycles
-  that avoid progress. Apart from the ingress and the reset, each of its rules
-  moves a write, credit or marker forward, so such a cycle cannot form there.
+* The full message model checks for states with no way forward but not for
+  cycles that avoid progress. The small model checks for those, and leaves
+  out every table address and value, the table copies, and with them the
+  order and data properties. In the full model no rule guard and no control
+  variable depends on an address or a value, which are only written to the
+  copies and checked there. Apart from the error and reset rules below, both
+  models therefore have the same control states and steps, and the liveness
+  result holds for the full model in operation between errors.
+* In the small model the uncorrectable word can be read only before the one
+  pipe-domain reset, and the reset is not offered again for an error or a
+  full lane. Either would let every state reach an idle one through a reset
+  and would hide a livelock. The liveness property asks for an idle state
+  after the reset, so it is decided in the states after it. These include
+  the start state again (a reset with nothing on the wires) and so every
+  sequence of normal operation, as well as the pulses that a reset leaves on
+  the wires.
 
 7. Running
 ==========
 
 ``make model`` builds each verifier into ``build/model/`` and runs it with a
-limit of 300 s. A model fails on an error trace, a time-out or a crash, and the
-target fails unless every model passes and every deliberate bug is caught. The
-log of each run is ``build/model/NAME.log``, with the trace at its end when an
+limit of 300 s. A model fails on an error trace, a time-out or a crash, and a
+model with a liveness property also fails when the log does not show its
+final liveness pass. A liveness property that is not proved in every state
+is reported as violated, with a trace to such a state. The target fails
+unless every model passes and every deliberate bug is caught. The log of
+each run is ``build/model/NAME.log``, with the trace at its end when an
 error is found.

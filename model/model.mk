@@ -3,18 +3,21 @@
 # ------------------------------------------------------------------
 
 MODEL_DIR      := $(BUILD)/model
-MODEL_NAMES    := messages lane_pipeline
+MODEL_NAMES    := messages messages_small lane_pipeline
+MODEL_SOURCES  := $(MODEL_NAMES:%=model/%.m)
 MODEL_BUGS     := $(wildcard tests/cases/model_*.patch)
 MODEL_TIMEOUT  := 300
 MODEL_CAPACITY := 2000000000
 MODEL_CC       := cc -std=c11 -O2 -mcx16
 
-# A verifier exits non-zero on an error. A time-out or a crash also fails.
+# A verifier exits non-zero on an error. A time-out or a crash also fails,
+# and so does a model with a liveness property whose final pass did not run.
 define model_check
 	rumur --quiet --threads $(THREADS) --set-capacity $(MODEL_CAPACITY) --output $(2).c $(1)
 	$(MODEL_CC) -o $(2) $(2).c -lpthread
 	timeout $(MODEL_TIMEOUT) $(2) > $(2).log 2>&1
 	grep -q '^	No error found\.' $(2).log
+	! grep -q '^liveness' $(1) || grep -q '^trying to prove remaining liveness constraints' $(2).log
 	grep -E '^	[0-9]+ states, [0-9]+ rules fired' $(2).log
 endef
 
@@ -29,7 +32,7 @@ $(MODEL_DIR)/%.pass: model/%.m
 
 # Each patch is applied to a copy of the models and must make its model fail
 # with an error trace, not a time-out.
-$(MODEL_DIR)/%.caught: tests/cases/%.patch model/messages.m model/lane_pipeline.m
+$(MODEL_DIR)/%.caught: tests/cases/%.patch $(MODEL_SOURCES)
 	@rm -rf $(MODEL_DIR)/$*
 	@mkdir -p $(MODEL_DIR)/$*
 	@cp -r model $(MODEL_DIR)/$*/
@@ -40,7 +43,7 @@ $(MODEL_DIR)/%.caught: tests/cases/%.patch model/messages.m model/lane_pipeline.
 	 $(MODEL_CC) -o $(MODEL_DIR)/$*/check $(MODEL_DIR)/$*/check.c -lpthread && \
 	 { timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$*/check > $(MODEL_DIR)/$*/check.log 2>&1; test $$? -eq 1; } && \
 	 grep -q 'error(s) found' $(MODEL_DIR)/$*/check.log && \
-	 grep -A2 'error trace for the error' $(MODEL_DIR)/$*/check.log | tail -1
+	 sed -n -e '/error trace for the error/{n;n;p;}' -e '/liveness property .* violated/p' $(MODEL_DIR)/$*/check.log
 	@touch $@
 
 .PHONY: model
