@@ -54,7 +54,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 7,
+    "seconds": 29,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=short_epochs +seed=2",
