@@ -92,7 +92,7 @@ BASELINE_VIEWS := $(FLOW_BUILD)/tbe_final.def $(FLOW_BUILD)/tbe_final.gds $(FINA
 ECO_FINAL      := $(ECO_BUILD)/tbe_eco.def $(ECO_BUILD)/tbe_eco.gds $(ECO_NETLIST) $(ECO_VIEWS)
 
 # $(call signoff_run,CONFIGURATION,OUT)
-signoff_run = signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(2) > $(2).log 2>&1; echo $$? > $(2).status
+signoff_run = { signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(2) > $(2).log 2>&1; echo $$? > $(2).status; }
 
 # $(call own_checks_run,NETLIST,DEF,LOG)
 own_checks_run = $(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(1) SLVT_INPUT=$(2) > $(3) 2>&1
