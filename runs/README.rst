@@ -13,8 +13,10 @@ Every run that decided something is listed below, with the stage it reached.
 Times are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
 specification's uncertainty. Hold is at the fast corner. Area is standard
 cells and SRAMs. A dash marks a figure that the stage does not give. The file
-``signoff.csv`` holds the main figures of run signoff-3, written by the
-sign-off command's ``--record``.
+``signoff.csv`` holds the main figures written by the
+sign-off command's ``--record``: those of the baseline from run signoff-4's
+layout and those of the ECO (name ``tbe-eco``) from run signoff-eco-1's. ECO
+figures are taken with the raised M1 to M7 capacitance.
 
 ==================  ========  =================  =========  =========  ========  ========  =========  ========  ================================
 Run                 Commit    Stage reached      WNS (ps)   TNS (ps)   Hold      Overflow  DRC        Area um2  Record
@@ -28,4 +30,11 @@ ir-grid             1314c50   GDS, ir and drc    +31.5      0          +10.0    
 signoff-audit       04218ea   four checks        --         --         --        --        --         --        `Constraint checks <signoff_audit.rst>`_
 signoff-2           62ebcfc   sign-off           +44.8      0          +8.3      0         0          22,309    `After the grid <signoff_2.rst>`_
 signoff-3           c6181ff   sign-off           +44.8      0          +8.3      0         0          22,309    `Whole run <signoff_3.rst>`_
+scan-order          a97171e   sign-off           +60.1      0          +12.4     0         0          22,281    `Scan order by clock gate <scan_order.rst>`_
+flow-timing         cd3a47c   final timing       +58.7      0          +12.4     --        --         --        `Flow against sign-off <flow_timing.rst>`_
+m6-band             a97171e   routed layout      --         --         --        --        --         --        `M6 in the bus band <m6_band.rst>`_
+mutants             b06fd36   mutant check       --         --         --        --        --         --        `Mutant survivors <mutants.rst>`_
+signoff-4           a97171e   sign-off           +60.1      0          +12.4     0         0          22,281    `Baseline sign-off <signoff_4.rst>`_
+eco-1               6c5d9e1   ECO to GDS         +37.5      0          +12.5     0         0          22,349    `Kit update <eco_1.rst>`_
+signoff-eco-1       6c5d9e1   sign-off           +37.5      0          +12.5     0         0          22,349    `ECO sign-off <signoff_eco_1.rst>`_
 ==================  ========  =================  =========  =========  ========  ========  =========  ========  ================================

@@ -12,8 +12,8 @@ Run eco-1: kit update on the baseline
 The kit update bans every xp33 cell and every AOI or OAI cell with a stack of
 three devices, and raises the capacitance of M1 to M7 by 10% (TBE
 specification, section 12). This run took it as a scripted ECO (``make eco``)
-on the routed database of the baseline built at a97171e, the layout that run
-signoff-4 signs off, with the scripts of 6c5d9e1. Four threads were used.
+on the routed database of the baseline built at a97171e, the layout of run
+signoff-4, with the scripts of 6c5d9e1. Four threads were used.
 
 2. Banned instances
 ===================
