@@ -136,7 +136,10 @@ Static IR drop inside the block is held to 2.5% of the supply on each rail,
 measured from those pins (TBE specification, section 11.4). The chip's own drop
 to the M9 pins adds to it, so the chip-level limit is shared between the top
 grid and this block, and the top grid must leave room for the block's share.
-The SRAMs are taken at 5 mW each.
+The SRAMs are taken at 5 mW each. The post-ECO block drops 12.1 mV (1.73%) on
+VDD and 11.7 mV (1.67%) on VSS at 89.6 mW, of which 64.3 mW is the SRAMs'
+(run signoff-eco-1), so the top grid's share of the chip's budget is what
+remains above 1.73%.
 
 7. Hand-off views
 =================
