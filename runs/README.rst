@@ -14,9 +14,10 @@ Times are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
 specification's uncertainty. Hold is at the fast corner. Area is standard
 cells and SRAMs. A dash marks a figure that the stage does not give. The file
 ``signoff.csv`` holds the main figures written by the
-sign-off command's ``--record``: those of the baseline from run signoff-4's
-layout and those of the ECO (name ``tbe-eco``) from run signoff-eco-1's. ECO
-figures are taken with the raised M1 to M7 capacitance.
+sign-off command's ``--record``: those of the baseline from ``--only`` runs
+on the layout of run signoff-4, and those of the ECO (name ``tbe-eco``) from
+run signoff-eco-1. ECO figures are taken with the raised M1 to M7
+capacitance.
 
 ==================  ========  =================  =========  =========  ========  ========  =========  ========  ================================
 Run                 Commit    Stage reached      WNS (ps)   TNS (ps)   Hold      Overflow  DRC        Area um2  Record

@@ -5,12 +5,35 @@ tbe,bench_cycles_per_record_drain30,3.663
 tbe,bench_cycles_per_record_n1,9
 tbe,bench_cycles_per_record_n4,3.75
 tbe,bench_cycles_per_record_n7,3
-tbe,cell_area_um2,11073.2
+tbe,cell_area_um2,10821.4
 tbe,core_area_um2,41808.2
 tbe,die_area_um2,43628.9
-tbe,hold_slack_ns,0.008306
+tbe,excepted_endpoints,280
+tbe,exceptions,10
+tbe,hold_slack_ns,0.012426
+tbe,max_delays_ns,0.941
 tbe,period_ns,0.941
-tbe,power_mw,90.59
-tbe,setup_slack_ns,0.044806
+tbe,power_mw,88.7938
+tbe,setup_slack_ns,0.060146
 tbe,synth_cells,50067
-tbe,wire_length_um,867657
+tbe,timed_endpoints,70874
+tbe,wire_length_um,774854
+tbe-eco,bench_commit_latency_cycles,4
+tbe-eco,bench_cycles_per_record,3
+tbe-eco,bench_cycles_per_record_drain30,3.663
+tbe-eco,bench_cycles_per_record_n1,9
+tbe-eco,bench_cycles_per_record_n4,3.75
+tbe-eco,bench_cycles_per_record_n7,3
+tbe-eco,cell_area_um2,10890
+tbe-eco,core_area_um2,41808.2
+tbe-eco,die_area_um2,43628.9
+tbe-eco,excepted_endpoints,280
+tbe-eco,exceptions,10
+tbe-eco,hold_slack_ns,0.012494
+tbe-eco,max_delays_ns,0.941
+tbe-eco,period_ns,0.941
+tbe-eco,power_mw,89.6156
+tbe-eco,setup_slack_ns,0.037483
+tbe-eco,synth_cells,50067
+tbe-eco,timed_endpoints,70874
+tbe-eco,wire_length_um,773074
