@@ -38,4 +38,5 @@ mutants             b06fd36   mutant check       --         --         --       
 signoff-4           a97171e   sign-off           +60.1      0          +12.4     0         0          22,281    `Baseline sign-off <signoff_4.rst>`_
 eco-1               6c5d9e1   ECO to GDS         +37.5      0          +12.5     0         0          22,349    `Kit update <eco_1.rst>`_
 signoff-eco-1       6c5d9e1   sign-off           +37.5      0          +12.5     0         0          22,349    `ECO sign-off <signoff_eco_1.rst>`_
+release-1           666a757   release sign-off   +60.1      0          +12.4     0         0          22,281    `Release 1.0 <release_1.rst>`_
 ==================  ========  =================  =========  =========  ========  ========  =========  ========  ================================
