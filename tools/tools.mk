@@ -5,8 +5,9 @@
 # Layout
 PNR    = laypnr -no_splash -no_init -exit -threads $(THREADS)
 
-# The router's own commands, behind procedures that the layout scripts call
-ROUTER_ENV = ROUTER_PROCS=tools/router.tcl
+# The router's own commands, behind procedures that the layout scripts call;
+# the second file serves the ECO's second round alone.
+ROUTER_ENV = ROUTER_PROCS=tools/router.tcl ROUTER_ECO_PROCS=tools/router_eco.tcl
 
 # Synthesis
 SYNTH  = gatesyn
