@@ -35,7 +35,7 @@ CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 FLOW_CHECK_ENV = $(FLOW_ENV) PLACED_DEF=$(PLACED_DEF) FLOW_LOGS=$(FLOW_BUILD)/logs
 
 test: ci-signoff flow-check flow-check-bad placed-equiv early-signoff floorplan-check floorplan-check-bad \
-      eco-kit-doc-check eco-kit-doc-check-bad banned-count-bad
+      eco-kit-doc-check eco-kit-doc-check-bad banned-count-bad banned-count-wide-bad
 	@echo "test: passed"
 
 ci-signoff:
@@ -122,6 +122,6 @@ eco-equiv: $(ECO_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_DIR=$(ECO_BUILD)/equiv
 
 # Bad cases of the ECO's own checks, on the routed baseline
-eco-checks-bad: banned-count-bad frozen-check-bad rc-check-bad eco-kit-doc-check-bad
+eco-checks-bad: banned-count-bad banned-count-wide-bad frozen-check-bad rc-check-bad eco-kit-doc-check-bad
 
 .PHONY: signoff eco-equiv eco-checks-bad

@@ -6,7 +6,7 @@ import argparse
 import re
 import sys
 
-KIND_NAMES = {"xp33": "xp33", "stack": "three-stack AOI/OAI"}
+KIND_NAMES = {"xp33": "xp33", "stack": "three-stack AOI/OAI", "stage": "three-stack first stage"}
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign",
             "supply0", "supply1", "tri", "wand", "wor"}
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(",
@@ -44,6 +44,9 @@ if not listed:
     fail("%s lists no cell" % args.list)
 if listed != set(kinds):
     fail("%s and %s name different cells" % (args.list, args.kinds))
+used_kinds = {kind for names in kinds.values() for kind in names}
+if used_kinds - set(KIND_NAMES):
+    fail("%s names unknown kinds %s" % (args.kinds, " ".join(sorted(used_kinds - set(KIND_NAMES)))))
 
 # ------------------------------------------------------------------
 # Instances
@@ -97,6 +100,8 @@ if found:
 # A cell of both kinds counts once in the total.
 banned = sum(count for _, count in found)
 for kind, name in KIND_NAMES.items():
+    if kind not in used_kinds:
+        continue
     print("%-58s  %9d" % ("kind " + name, by_kind[kind]))
 for flavour in ("R", "L", "SL", "other"):
     if flavour in by_flavour:

@@ -696,19 +696,68 @@ and FF corners), as follows.
 Plain NAND and NOR cells, NAND3 and NOR3 included, are one series stack and
 one parallel network and so are not AOI or OAI cells. The script keeps them,
 as the rule is issued, although a NAND3 has three devices in its pull-down.
-The non-inverting AO and OA cells, like AND and OR, are positive unate. They
-are built as an inverting stage followed by an inverter, which the Liberty
-function does not describe, and they are not AOI or OAI cells, so the script
-keeps them too. The second table below gives the stacks of their first stage,
-taken as the inverting gate of the complement, because an AO or OA cell that
-replaces a banned AOI or OAI cell may hold the same three-device stack inside
-it. The majority gate ``MAJIxp5`` (negative unate but not read-once), XOR and
-XNOR (binate) and the adder cells (two outputs) are outside the rule. A check
-that the flavours agree makes the script fail if any cell differs in function
-or verdict between R, L and SL.
+The non-inverting AO and OA cells, like AND and OR, are positive unate, and
+the Liberty function does not describe how they are built, so the rule as
+worded keeps them too. Release 1.0 and the first round of the ECO apply the
+rule as worded (``banned_cells.txt`` and ``banned_kinds.txt``). The majority
+gate ``MAJIxp5`` (negative unate but not read-once), XOR and XNOR (binate)
+and the adder cells (two outputs) are outside the rule. A check that the
+flavours agree makes the script fail if any cell differs in function, first
+stage or verdict between R, L and SL.
+
+The second round of the ECO applies a wider reading, which the script
+writes to ``banned_cells_wide.txt`` and ``banned_kinds_wide.txt`` (kind
+``stage``). It keeps every cell that the worded rule bans, and it also bans
+a combinational cell that the kit builds as an AOI or OAI stage followed by
+an output inverter, when that first stage has three or more devices in
+series in either network. The stage is read from the kit's transistor
+netlist (CDL) of each flavour, as follows.
+
+1. The output inverter is the set of devices whose drain or source is the
+   output pin and whose other end is the rail of their type, all with the
+   same internal node on their gates. That node is the stage output, and a
+   cell without such devices has no output inverter.
+2. The stage is every device whose drain or source touches that node,
+   followed through internal series nodes to VSS and VDD.
+3. The pull-down and pull-up functions are enumerated over the gates of the
+   stage, each as a path of conducting devices from the node to its rail.
+   The longest stack is the largest number of devices on one path from the
+   node to a rail.
+4. The stage is an AOI or OAI stage when its gates are inputs of the cell
+   and the read-once form of its pull-down function uses both AND and OR,
+   the same test as for an AOI or OAI cell.
+
+Every stage found is checked against the Liberty function: over every input
+value, the stage output must equal the complement of the cell's function.
+For every AO and OA cell the netlist must hold an AOI or OAI stage with the
+stacks derived from that complement as for an AOI or OAI cell. The script
+fails on any difference, on a combinational cell in the libraries that the
+netlists lack, and on a netlist line that it cannot read. The AO and OA
+cells are the only cells that the kit builds this way, and all of them
+agree with their Liberty functions in the three flavours.
+
+The cells below stay outside the wider reading, for the reasons given.
+
+* Flip-flops, latches and clock gates hold state and are not one
+  combinational stage.
+* The full and half adders (FA, HA) have two outputs and are mirror adders,
+  whose carry stage drives the gates of the sum stage.
+* The majority cells ``MAJx2`` and ``MAJx3`` are a MAJI stage and an
+  inverter. That stage is A in series with B and C in parallel, beside B and
+  C in series, so B and C each drive two devices and the pull-down function
+  is not read-once. Its stacks are two.
+* XOR and XNOR are binate. ``XOR2x2`` and ``XNOR2x2`` end in an inverter,
+  but their stage has an internal NAND or NOR of A and B on its gates, and
+  its stacks are two.
+* AND, OR, BUF and the hold buffers (HB) are a NAND, NOR or inverter stage
+  and an inverter, so AND3 and OR3 stay allowed, as NAND3 and NOR3 do. The
+  first stage of ``HB3xp67`` and ``HB4xp67`` is an inverter with three and
+  four devices in series, which sets the hold delay.
 
 The tables below are written by ``eco/banned_cells.py`` from the installed
-kit. ``make eco-kit-doc`` rewrites the committed copy, and
+kit. The second gives the AO and OA cells with their first stages, and the
+third the cells that keep a stack of three or more outside both readings.
+``make eco-kit-doc`` rewrites the committed copy, and
 ``make eco-kit-doc-check`` fails when the copy differs from the script's
 output.
 
@@ -764,11 +813,16 @@ Target                 Limit                                       Bad case (mus
 ``banned-count``       no banned instance in ``BANNED_NETLIST``,   ``banned_cells_one.v``, one OAI211xp5
                        which is the final netlist unless given,    among kept cells, which must pass with
                        counted by cell, kind and flavour           an OAI21xp5 in its place
+``banned-count-wide``  no instance of a cell that the wider        ``banned_cells_wide_one.v``, one
+                       reading bans, counted as above              OA332x1 among kept cells, which must
+                                                                   pass the worded count, and pass with
+                                                                   the OA332x1 deleted
 ``rc-check``           extracted capacitance of each chosen net    the installed rules given as raised,
                        x 1.100 +/- 0.001 from the installed to     and raised rules with M6 taken back
                        the raised rules                            (``rcx_m6_unraised.awk``)
-``eco-kit-doc-check``  committed table equal to the script's       the table with one function changed
-                       output                                      (``kit_update_cells_stale.sed``)
+``eco-kit-doc-check``  committed table equal to the script's       the table with one function and one
+                       output                                      verdict changed
+                                                                   (``kit_update_cells_stale.sed``)
 =====================  ==========================================  =======================================
 
 The capacitance check extracts the routed baseline twice and compares each

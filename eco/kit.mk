@@ -11,15 +11,23 @@ ECO_PYTHON ?= python3
 # ==================================================================
 
 ECO_KIT_LIBERTY := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*.lib*)
+PDK_ROOT        ?= /opt/pdk
+ECO_KIT_CDL     := $(foreach flavour,R L SL,$(PDK_ROOT)/asap7/netlist/asap7sc7p5t_28_$(flavour).cdl)
+ECO_KIT_LISTS   := banned_cells.txt banned_kinds.txt banned_cells_wide.txt banned_kinds_wide.txt \
+                   kit_update_cells.rst
 
-# The list, the kinds and the datasheet table come from one reading of
-# the Liberty files.
-$(ECO_KIT)/banned_cells.txt $(ECO_KIT)/banned_kinds.txt $(ECO_KIT)/kit_update_cells.rst &: \
-    eco/banned_cells.py flow/kit.tcl flow/corners.tcl $(ECO_KIT_LIBERTY)
+# The lists, the kinds and the datasheet table come from one reading of
+# the Liberty files and the transistor netlists. The first two lists
+# keep the rule as worded, and the wide ones add the first stages of the
+# AO and OA cells.
+$(addprefix $(ECO_KIT)/,$(ECO_KIT_LISTS)) &: \
+    eco/banned_cells.py flow/kit.tcl flow/corners.tcl $(ECO_KIT_LIBERTY) $(ECO_KIT_CDL)
 	@mkdir -p $(ECO_KIT)
-	$(ECO_PYTHON) eco/banned_cells.py --platform $(PLATFORM_DIR) --list $(ECO_KIT)/banned_cells.txt.next \
-	  --kinds $(ECO_KIT)/banned_kinds.txt.next --rst $(ECO_KIT)/kit_update_cells.rst.next
-	for file in banned_cells.txt banned_kinds.txt kit_update_cells.rst; do \
+	$(ECO_PYTHON) eco/banned_cells.py --platform $(PLATFORM_DIR) $(addprefix --netlist ,$(ECO_KIT_CDL)) \
+	  --list $(ECO_KIT)/banned_cells.txt.next --kinds $(ECO_KIT)/banned_kinds.txt.next \
+	  --wide-list $(ECO_KIT)/banned_cells_wide.txt.next --wide-kinds $(ECO_KIT)/banned_kinds_wide.txt.next \
+	  --rst $(ECO_KIT)/kit_update_cells.rst.next
+	for file in $(ECO_KIT_LISTS); do \
 	  mv -f $(ECO_KIT)/$$file.next $(ECO_KIT)/$$file; done
 
 $(ECO_KIT)/rcx_raised.rules: eco/raise_rc.py $(PLATFORM_DIR)/rcx_patterns.rules
@@ -61,6 +69,7 @@ eco-kit-doc-check-bad: $(ECO_KIT)/kit_update_cells.rst
 	@if ( $(call kit_doc_compare,$(ECO_BUILD)/doc/kit_update_cells_stale.rst) ) > $(ECO_BUILD)/doc/stale.log 2>&1; then \
 	  echo "the table check passed a stale table"; exit 1; fi
 	@grep -E '^< AOI21x1 +!\(A1\*A2 \+ C\)' $(ECO_BUILD)/doc/stale.log
+	@grep -E '^< AO32 \(x1, x2\) +.* allowed$$' $(ECO_BUILD)/doc/stale.log
 
 # ==================================================================
 # Banned instances
@@ -69,9 +78,9 @@ eco-kit-doc-check-bad: $(ECO_KIT)/kit_update_cells.rst
 BANNED_NETLIST ?= $(FLOW_BUILD)/9_final.netlist.v
 BANNED_BUILD   := $(ECO_BUILD)/banned
 
-# $(call banned_count_run,NETLIST,LOG)
+# $(call banned_count_run,NETLIST,LOG[,_wide])
 banned_count_run = $(ECO_PYTHON) checks/banned_cells.py $(1) \
-  --list $(ECO_KIT)/banned_cells.txt --kinds $(ECO_KIT)/banned_kinds.txt > $(2) 2>&1
+  --list $(ECO_KIT)/banned_cells$(3).txt --kinds $(ECO_KIT)/banned_kinds$(3).txt > $(2) 2>&1
 
 # The netlist is read as it stands and never rebuilt from here, because
 # the default one belongs to the signed-off layout.
@@ -94,6 +103,33 @@ banned-count-bad: $(ECO_KIT)/banned_cells.txt $(ECO_KIT)/banned_kinds.txt
 	@$(call banned_count_run,$(BANNED_BUILD)/bad/banned_none.v,$(BANNED_BUILD)/bad/banned_none.log) \
 	  || { cat $(BANNED_BUILD)/bad/banned_none.log; exit 1; }
 	@grep '^BANNED PASS' $(BANNED_BUILD)/bad/banned_none.log
+
+# The wider reading, for the second round of the ECO
+banned-count-wide: $(ECO_KIT)/banned_cells_wide.txt $(ECO_KIT)/banned_kinds_wide.txt
+	@mkdir -p $(BANNED_BUILD)/wide
+	@echo "banned cells, wider reading: $(BANNED_NETLIST)"
+	@$(call banned_count_run,$(BANNED_NETLIST),$(BANNED_BUILD)/wide/$(notdir $(BANNED_NETLIST)).log,_wide); \
+	  status=$$?; cat $(BANNED_BUILD)/wide/$(notdir $(BANNED_NETLIST)).log; exit $$status
+
+# One OA332x1 among cells that both readings keep must fail the wide
+# count alone and pass the worded one. No allowed cell has its eight
+# inputs, so the passing copy has the instance deleted.
+BANNED_WIDE_BAD := $(BANNED_BUILD)/wide/bad
+
+banned-count-wide-bad: $(ECO_KIT)/banned_cells.txt $(ECO_KIT)/banned_kinds.txt \
+    $(ECO_KIT)/banned_cells_wide.txt $(ECO_KIT)/banned_kinds_wide.txt
+	@mkdir -p $(BANNED_WIDE_BAD)
+	@if $(call banned_count_run,tests/cases/banned_cells_wide_one.v,$(BANNED_WIDE_BAD)/banned_one.log,_wide); then \
+	  echo "wide banned count passed a netlist with a banned first stage"; exit 1; fi
+	@grep -E '^OA332x1_ASAP7_75t_R +three-stack first stage +1$$' $(BANNED_WIDE_BAD)/banned_one.log
+	@grep '^BANNED FAIL: 1 banned instances of 1 cells' $(BANNED_WIDE_BAD)/banned_one.log
+	@$(call banned_count_run,tests/cases/banned_cells_wide_one.v,$(BANNED_WIDE_BAD)/worded_one.log) \
+	  || { cat $(BANNED_WIDE_BAD)/worded_one.log; exit 1; }
+	@grep '^BANNED PASS' $(BANNED_WIDE_BAD)/worded_one.log
+	sed '/^  OA332x1_ASAP7_75t_R /,/;$$/d' tests/cases/banned_cells_wide_one.v > $(BANNED_WIDE_BAD)/banned_none.v
+	@$(call banned_count_run,$(BANNED_WIDE_BAD)/banned_none.v,$(BANNED_WIDE_BAD)/banned_none.log,_wide) \
+	  || { cat $(BANNED_WIDE_BAD)/banned_none.log; exit 1; }
+	@grep '^BANNED PASS' $(BANNED_WIDE_BAD)/banned_none.log
 
 # ==================================================================
 # Raised capacitance on routed nets
@@ -128,4 +164,5 @@ rc-check-bad: $(ECO_KIT)/rcx_raised.rules eco/rc_check.tcl
 	@grep -E '^[^ ]+ +longest on M6 .* FAIL$$' $(RC_CHECK_BUILD)/m6_unraised/rc_check.log
 	@grep '^RC CHECK FAIL' $(RC_CHECK_BUILD)/m6_unraised/rc_check.log
 
-.PHONY: eco-kit eco-kit-doc eco-kit-doc-check eco-kit-doc-check-bad banned-count banned-count-bad rc-check rc-check-bad
+.PHONY: eco-kit eco-kit-doc eco-kit-doc-check eco-kit-doc-check-bad banned-count banned-count-bad \
+  banned-count-wide banned-count-wide-bad rc-check rc-check-bad
