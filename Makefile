@@ -86,10 +86,10 @@ SIGNOFF_ARGS    ?=
 SIGNOFF_OUT     := $(BUILD)/signoff/tbe
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/tbe_eco
 FINAL_NETLIST   := $(FLOW_BUILD)/9_final.netlist.v
-ECO_NETLIST     := $(ECO_BUILD)/eco_final.netlist.v
+ECO_NETLIST     := $(ECO2_BUILD)/eco_final.netlist.v
 
 BASELINE_VIEWS := $(FLOW_BUILD)/tbe_final.def $(FLOW_BUILD)/tbe_final.gds $(FINAL_NETLIST)
-ECO_FINAL      := $(ECO_BUILD)/tbe_eco.def $(ECO_BUILD)/tbe_eco.gds $(ECO_NETLIST) $(ECO_VIEWS)
+ECO_FINAL      := $(ECO2_BUILD)/tbe_eco.def $(ECO2_BUILD)/tbe_eco.gds $(ECO_NETLIST) $(ECO_VIEWS) $(ECO2_VIEWS)
 
 # $(call signoff_run,CONFIGURATION,OUT)
 signoff_run = { signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(2) > $(2).log 2>&1; echo $$? > $(2).status; }
@@ -108,18 +108,19 @@ signoff: $(BASELINE_VIEWS) $(ECO_FINAL)
 	@tail -n 40 $(SIGNOFF_OUT).log; tail -n 40 $(ECO_SIGNOFF_OUT).log
 	@failed=0; \
 	$(call own_checks_run,$(FINAL_NETLIST),$(FLOW_BUILD)/tbe_final.def,$(BUILD)/signoff/own_baseline.log) || failed=1; \
-	$(call own_checks_run,$(ECO_NETLIST),$(ECO_BUILD)/tbe_eco.def,$(BUILD)/signoff/own_eco.log) || failed=1; \
-	$(MAKE) --no-print-directory banned-count BANNED_NETLIST=$(ECO_NETLIST) > $(BUILD)/signoff/banned_eco.log 2>&1 || failed=1; \
+	$(call own_checks_run,$(ECO_NETLIST),$(ECO2_BUILD)/tbe_eco.def,$(BUILD)/signoff/own_eco.log) || failed=1; \
+	$(MAKE) --no-print-directory banned-count-wide BANNED_NETLIST=$(ECO_NETLIST) > $(BUILD)/signoff/banned_eco.log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory frozen-check > $(BUILD)/signoff/frozen_eco.log 2>&1 || failed=1; \
+	$(MAKE) --no-print-directory frozen-check-round > $(BUILD)/signoff/frozen_round.log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory eco-equiv > $(BUILD)/signoff/equiv_eco.log 2>&1 || failed=1; \
 	grep -h -E '^(SCAN SHIFT|RESET XCHECK|SLVT|BANNED|FROZEN) |Verdict' $(BUILD)/signoff/own_baseline.log \
 	  $(BUILD)/signoff/own_eco.log $(BUILD)/signoff/banned_eco.log $(BUILD)/signoff/frozen_eco.log \
-	  $(BUILD)/signoff/equiv_eco.log; \
+	  $(BUILD)/signoff/frozen_round.log $(BUILD)/signoff/equiv_eco.log; \
 	exit $$(( $$(cat $(SIGNOFF_OUT).status) | $$(cat $(ECO_SIGNOFF_OUT).status) | failed ))
 
 # The post-ECO netlist against the RTL
 eco-equiv: $(ECO_NETLIST)
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_DIR=$(ECO_BUILD)/equiv
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_DIR=$(ECO2_BUILD)/equiv
 
 # Bad cases of the ECO's own checks, on the routed baseline
 eco-checks-bad: banned-count-bad banned-count-wide-bad frozen-check-bad rc-check-bad eco-kit-doc-check-bad

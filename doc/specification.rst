@@ -655,17 +655,23 @@ capacitance, and the placement density leaves space for larger replacement
 cells. The ECO has its own sign-off configuration with the same limits, and the
 pre-update result stays as the baseline.
 
+The ECO is taken in two rounds (section 12.4). The first applies the ban as
+worded. The second also bans the AO and OA cells whose first stage holds a
+banned stack, because a stage that the foundry bans as a cell is not accepted
+inside another cell either.
+
 The update is applied by script to copies of the installed kit files, which
 ``make eco-kit`` writes to ``build/eco/kit``. No kit file is committed. The
 views are listed below.
 
-=====================  ================================  ===================================
-View                   Made from                         Change
-=====================  ================================  ===================================
-``banned_cells.txt``   Liberty of the flow's libraries   banned cells, one name a line
-``rcx_raised.rules``   the kit's extraction rules        wire capacitance of M1 to M7 x 1.10
-``set_rc_raised.tcl``  the kit's layer RC estimates      capacitance of M1 to M7 x 1.10
-=====================  ================================  ===================================
+==========================  ================================  ===================================
+View                        Made from                         Change
+==========================  ================================  ===================================
+``banned_cells.txt``        Liberty of the flow's libraries   banned cells as worded, one a line
+``banned_cells_wide.txt``   Liberty and the kit's CDL         banned cells of the wider reading
+``rcx_raised.rules``        the kit's extraction rules        wire capacitance of M1 to M7 x 1.10
+``set_rc_raised.tcl``       the kit's layer RC estimates      capacitance of M1 to M7 x 1.10
+==========================  ================================  ===================================
 
 12.1 Banned cells
 -----------------
@@ -836,3 +842,49 @@ tolerance of 0.001 follows from that, and it still fails a net with more than
 1% of its capacitance on a layer that was not raised. The load with the pin
 capacitance is reported but not judged, because pin capacitance does not
 scale and its ratio falls below 1.10 by the pins' share.
+
+
+12.4 ECO rounds
+---------------
+
+Both rounds are scripts on a routed database (``make eco``). The first starts
+from the baseline's final database and writes ``build/eco``, whose final
+database is the layout of release 1.0 and stays an intermediate that make
+builds. The second starts from it and writes ``build/eco2``. Each round reads
+its banned list, and bars the listed cells from every repair. SRAMs, bus
+flip-flops and their QN inverters are held with dont_touch in both rounds.
+
+An AO cell is a sum of products and an OA cell a product of sums. The second
+round rebuilds each banned one from AND2, AND3, OR2, OR3, AO21, AO22, OA21 and
+OA22 (first stages of at most two devices in series), or from two levels of
+NAND or NOR gates. For each instance the candidate forms are the one with each
+of its three latest-arriving inputs alone on the output cell, and the
+two-level form. The form with the best estimated setup slack over all inputs
+is taken (pin slack less a fixed delay for each cell on the way to the output),
+and the narrowest form where every input has 150 ps of slack. The output cell
+takes the next drive up where the old cell had drive 2 or more, the output had
+under 30 ps of slack, or it fans out to more than four pins. Every form is
+checked on all input values against the cell's function before any edit.
+
+The steps of the second round are listed below. Each writes a database.
+
+=================  ==============================================================
+Step               Work
+=================  ==============================================================
+``1_replace``      timing on raised wires, replacement, legalization of the new
+                   cells with every other cell locked, density map in 10 um bins,
+                   incremental global route with its congestion report
+``2_route``        detailed route of the new and changed nets
+``3_repair``       setup repair on extracted wires aimed at 30 ps, then slew,
+                   capacitance and hold repair aimed at 10 ps, as in the first
+                   round
+``eco_final``      fillers, routing check, banned count, final DEF
+=================  ==============================================================
+
+Setup is repaired with ``scan_en`` held low as in the func mode. With it free,
+the shift paths would be timed as func paths and hide the real misses. The
+aim of 30 ps is the margin that the first round left in the flow's own timing.
+The own frozen check compares the second round's DEF with the baseline's and
+with the first round's, and the ECO's sign-off configuration keeps the
+baseline's final DEF as its frozen start, so that its figures count the whole
+update.

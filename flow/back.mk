@@ -67,13 +67,15 @@ final-timing: $(FLOW_BUILD)/reports/timing_slow.txt $(FLOW_BUILD)/reports/timing
 # Hand-off views
 # ------------------------------------------------------------------
 
-# The views come from the post-ECO database, timed on the raised rules.
+# The views come from the database after the ECO's second round, timed
+# on the raised rules.
 ECO_BUILD      ?= $(BUILD)/eco
+ECO2_BUILD     ?= $(BUILD)/eco2
 ECO_KIT        ?= $(ECO_BUILD)/kit
 HANDOFF_DIR    ?= $(BUILD)/handoff
-HANDOFF_SOURCE ?= $(ECO_BUILD)/eco_final.odb
-HANDOFF_GDS    ?= $(ECO_BUILD)/tbe_eco.gds
-HANDOFF_SPEF   ?= $(ECO_BUILD)/tbe_eco.spef
+HANDOFF_SOURCE ?= $(ECO2_BUILD)/eco_final.odb
+HANDOFF_GDS    ?= $(ECO2_BUILD)/tbe_eco.gds
+HANDOFF_SPEF   ?= $(ECO2_BUILD)/tbe_eco.spef
 HANDOFF_RULES  ?= $(ECO_KIT)/rcx_raised.rules
 HANDOFF_STAMPS := $(call flow_stamps,flow/handoff.tcl $(BACK_COMMON) $(HANDOFF_SOURCE) \
                     $(HANDOFF_RULES) $(FUNC_SDC) $(SHIFT_SDC))

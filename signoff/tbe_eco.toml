@@ -9,10 +9,14 @@ name    = "tbe-eco"
 # As the baseline: the timing audit alone needs about 70 minutes here.
 patience = 6
 
-# The ECO's build folder, which a trial run may point at a stand-in
-# with -D eco_build=FOLDER.
+# The second round's build folder, which a trial run may point at a
+# stand-in with -D eco_build=FOLDER, and the kit update's views. The
+# frozen start is the baseline, and -D frozen_start=build/eco/tbe_eco.def
+# counts the second round alone.
 [vars]
-eco_build = "build/eco"
+eco_build    = "build/eco2"
+eco_kit      = "build/eco/kit"
+frozen_start = "build/flow/tbe_final.def"
 
 # The ECO changes no function, so the final netlist is proved against
 # the synthesized netlist of the frozen RTL, as in the baseline.
@@ -30,17 +34,17 @@ gds   = "$eco_build/tbe_eco.gds"
 [[corner]]
 name = "SS"
 role = "slow"
-rcx  = "$eco_build/kit/rcx_raised.rules"
+rcx  = "$eco_kit/rcx_raised.rules"
 
 [[corner]]
 name = "TT"
 role = "typical"
-rcx  = "$eco_build/kit/rcx_raised.rules"
+rcx  = "$eco_kit/rcx_raised.rules"
 
 [[corner]]
 name = "FF"
 role = "fast"
-rcx  = "$eco_build/kit/rcx_raised.rules"
+rcx  = "$eco_kit/rcx_raised.rules"
 
 # ==================================================================
 # Frozen
@@ -50,7 +54,7 @@ rcx  = "$eco_build/kit/rcx_raised.rules"
 # only the supply grid and its pins, which the ECO has no reason to
 # touch and which the pin comparison leaves out.
 [frozen]
-start  = "build/flow/tbe_final.def"
+start  = "$frozen_start"
 keep   = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
 
