@@ -136,16 +136,19 @@ Static IR drop inside the block is held to 2.5% of the supply on each rail,
 measured from those pins (TBE specification, section 11.4). The chip's own drop
 to the M9 pins adds to it, so the chip-level limit is shared between the top
 grid and this block, and the top grid must leave room for the block's share.
-The SRAMs are taken at 5 mW each. The post-ECO block drops 12.1 mV (1.73%) on
-VDD and 11.7 mV (1.67%) on VSS at 89.6 mW, of which 64.3 mW is the SRAMs'
-(run signoff-eco-1), so the top grid's share of the chip's budget is what
-remains above 1.73%.
+The drop is taken at the power of the workload run at the typical corner. It
+includes the standard cells at the workload's activity and each SRAM at the
+power of its Liberty view at that activity (3.04 mW) plus 5 mW that the
+sign-off limits add to every SRAM, 8.04 mW each and 64.3 mW for the eight.
+After both rounds of the kit update the block draws 90.6 mW and drops
+12.1 mV (1.73%) on VDD and 11.9 mV (1.70%) on VSS (run signoff-eco-2), so the
+top grid's share of the chip's budget is what remains above 1.73%.
 
 7. Hand-off views
 =================
 
-The hand-off is built from the post-ECO database, that is after the kit update,
-by ``make handoff`` into ``build/handoff``. The views are listed below. Every
+The hand-off is built from the post-ECO database, that is after both rounds of
+the kit update, by ``make handoff`` into ``build/handoff``. The views are listed below. Every
 file is named after the top module ``tbe``.
 
 ===================  =============================  ==================================================
@@ -168,7 +171,8 @@ Scan chains          ``scan_chains.txt``            clock and length of each cha
 ===================  =============================  ==================================================
 
 The pre-update result is kept as the baseline in the project's runs and is not
-part of the hand-off.
+part of the hand-off, and neither is the database after the first round
+(release 1.0), which make still builds as an intermediate.
 
 8. Known limits
 ===============
@@ -187,4 +191,4 @@ The limits below hold for every view.
   slower pipe lowers the rate as that section predicts.
 - An uncorrectable SRAM error and an over-long epoch stop all commits until a
   pipe-domain reset and a reload of both table copies.
-- IR drop is static only, with the SRAMs at the assumed 5 mW.
+- IR drop is static only, with each SRAM at its Liberty power plus 5 mW.

@@ -625,11 +625,15 @@ edge at M5 pitch.
 ------------
 
 Static IR drop is held to 2.5% of 0.7 V, 17.5 mV on each rail, at the typical
-corner. Each SRAM is taken at 5 mW (7.1 mA at 0.7 V), 40 mW and 57 mA for all
-eight, and the standard cells at the activity of the workload run. The limit is
-measured from the block's own M9 supply pins. In a hierarchy the drops of the
-levels add, so the chip's limit is shared between its top level and this block
-(TBE integration notes, section 6).
+corner. The drop is taken at the power of the workload run: the standard cells
+at its activity, and each SRAM at the power of its Liberty view at that
+activity plus the 5 mW that the sign-off limits add to every SRAM instance.
+The Liberty view gives about 3.0 mW an SRAM, so each is taken at about 8.0 mW
+(11.5 mA at 0.7 V), and the eight at 64.3 mW, of which 40 mW is the addition
+(runs signoff-4 and signoff-eco-1). The limit is measured from the block's own
+M9 supply pins. In a hierarchy the drops of the levels add, so the chip's
+limit is shared between its top level and this block (TBE integration notes,
+section 6).
 
 The M5 straps set the drop. In each lane strip they stop at the halo of the
 other row's SRAM, so the last 18 um of a strap beside the interleave band has

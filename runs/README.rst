@@ -16,8 +16,8 @@ cells and SRAMs. A dash marks a figure that the stage does not give. The file
 ``signoff.csv`` holds the main figures written by the
 sign-off command's ``--record``: those of the baseline from ``--only`` runs
 on the layout of run signoff-4, and those of the ECO (name ``tbe-eco``) from
-run signoff-eco-1. ECO figures are taken with the raised M1 to M7
-capacitance.
+run signoff-eco-2, after the second round. ECO figures are taken with the
+raised M1 to M7 capacitance.
 
 ==================  ========  =================  =========  =========  ========  ========  =========  ========  ================================
 Run                 Commit    Stage reached      WNS (ps)   TNS (ps)   Hold      Overflow  DRC        Area um2  Record
@@ -39,4 +39,6 @@ signoff-4           a97171e   sign-off           +60.1      0          +12.4    
 eco-1               6c5d9e1   ECO to GDS         +37.5      0          +12.5     0         0          22,349    `Kit update <eco_1.rst>`_
 signoff-eco-1       6c5d9e1   sign-off           +37.5      0          +12.5     0         0          22,349    `ECO sign-off <signoff_eco_1.rst>`_
 release-1           666a757   release sign-off   +60.1      0          +12.4     0         0          22,281    `Release 1.0 <release_1.rst>`_
+eco-2               237b26a   ECO to GDS         +34.0      0          +12.7     0         0          24,073    `Second ECO round <eco_2.rst>`_
+signoff-eco-2       237b26a   sign-off           +47.6      0          +12.5     0         0          24,073    `Round two sign-off <signoff_eco_2.rst>`_
 ==================  ========  =================  =========  =========  ========  ========  =========  ========  ================================

@@ -24,16 +24,16 @@ tbe-eco,bench_cycles_per_record_drain30,3.663
 tbe-eco,bench_cycles_per_record_n1,9
 tbe-eco,bench_cycles_per_record_n4,3.75
 tbe-eco,bench_cycles_per_record_n7,3
-tbe-eco,cell_area_um2,10890
+tbe-eco,cell_area_um2,12613.8
 tbe-eco,core_area_um2,41808.2
 tbe-eco,die_area_um2,43628.9
 tbe-eco,excepted_endpoints,280
 tbe-eco,exceptions,10
-tbe-eco,hold_slack_ns,0.012494
+tbe-eco,hold_slack_ns,0.0125
 tbe-eco,max_delays_ns,0.941
 tbe-eco,period_ns,0.941
-tbe-eco,power_mw,89.6156
-tbe-eco,setup_slack_ns,0.037483
+tbe-eco,power_mw,90.5906
+tbe-eco,setup_slack_ns,0.047571
 tbe-eco,synth_cells,50067
 tbe-eco,timed_endpoints,70874
-tbe-eco,wire_length_um,773074
+tbe-eco,wire_length_um,814703
