@@ -41,4 +41,5 @@ signoff-eco-1       6c5d9e1   sign-off           +37.5      0          +12.5    
 release-1           666a757   release sign-off   +60.1      0          +12.4     0         0          22,281    `Release 1.0 <release_1.rst>`_
 eco-2               237b26a   ECO to GDS         +34.0      0          +12.7     0         0          24,073    `Second ECO round <eco_2.rst>`_
 signoff-eco-2       237b26a   sign-off           +47.6      0          +12.5     0         0          24,073    `Round two sign-off <signoff_eco_2.rst>`_
+release-2           d5df834   release sign-off   +47.6      0          +12.5     0         0          24,073    `Release 1.1 <release_2.rst>`_
 ==================  ========  =================  =========  =========  ========  ========  =========  ========  ================================
