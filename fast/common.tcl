@@ -1,0 +1,113 @@
+# ------------------------------------------------------------------
+# common.tcl    updated kit and cell rules of the grade
+# ------------------------------------------------------------------
+
+source flow/kit.tcl
+source flow/settings.tcl
+source flow/corners.tcl
+source fast/settings.tcl
+
+set raised_rules $::env(FAST_RULES)
+
+# ------------------------------------------------------------------
+# Cells
+# ------------------------------------------------------------------
+
+proc banned_cells {} {
+  set names {}
+  set list_file [open $::env(FAST_BANNED)]
+  foreach line [split [read $list_file] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    lappend names [lindex $line 0]
+  }
+  close $list_file
+  if {[llength $names] == 0} {
+    error "no banned cell is listed in $::env(FAST_BANNED)"
+  }
+  return $names
+}
+
+# The flow's own bars, the updated kit's banned cells, RVT and the hold
+# buffers, which only hold repair may use
+proc set_grade_dont_use {} {
+  set_flow_dont_use
+  set_dont_use [banned_cells]
+  set_dont_use $::grade_barred_cells
+}
+
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::grade_barred_cells
+}
+
+# ------------------------------------------------------------------
+# Loading
+# ------------------------------------------------------------------
+
+# Both corners, with the raised wire capacitance for every estimate
+proc load_grade_stage {odb} {
+  load_corners $odb
+  source $::env(FAST_RC)
+  set_grade_dont_use
+  router_no_noise_repair
+}
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+# Worst setup slack at SS and worst hold slack at FF of each port group
+proc report_port_groups {stage} {
+  foreach group {pipe* wr_* bus_* ring_*} {
+    foreach direction {input output} {
+      set ports [get_ports -quiet -filter "direction == $direction" $group]
+      if {![llength $ports]} {
+        continue
+      }
+      set side [expr {$direction eq "input" ? "-from" : "-to"}]
+      set line [format "%-8s %-6s %-6s" $stage $group $direction]
+      foreach {delay scene} {max slow min fast} {
+        set paths [find_timing_paths $side $ports -path_delay $delay -scenes $scene -group_path_count 1]
+        if {![llength $paths]} {
+          append line [format "  %s %-4s %8s" $delay $scene none]
+          continue
+        }
+        set path [lindex $paths 0]
+        set pin [expr {$direction eq "input" ? [get_property $path endpoint] : [get_property $path startpoint]}]
+        append line [format "  %s %-4s %8.1f %-40s" $delay $scene [get_property $path slack] [get_full_name $pin]]
+      }
+      puts $line
+    }
+  }
+}
+
+# Hold-buffer, buffer and inverter counts and the SLVT share
+proc report_cell_kinds {stage} {
+  set counts [dict create hold 0 buffer 0 inverter 0 slvt 0 rvt 0 cells 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+      continue
+    }
+    dict incr counts cells
+    if {[string match HB* $name]} {
+      dict incr counts hold
+    } elseif {[string match BUF* $name]} {
+      dict incr counts buffer
+    } elseif {[string match INV* $name]} {
+      dict incr counts inverter
+    }
+    if {[string match *_ASAP7_75t_SL $name]} {
+      dict incr counts slvt
+    } elseif {[string match *_ASAP7_75t_R $name]} {
+      dict incr counts rvt
+    }
+  }
+  puts [format "%-8s cells %d  hold buffers %d  buffers %d  inverters %d  RVT %d  SLVT %d (%.2f%%)" \
+    $stage [dict get $counts cells] [dict get $counts hold] [dict get $counts buffer] \
+    [dict get $counts inverter] [dict get $counts rvt] [dict get $counts slvt] \
+    [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]
+}
