@@ -23,6 +23,13 @@ FAST_SYNTH_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
                    $(ASAP7_DIR)/lef/fakeram_256x128.lef
 
 # ==================================================================
+# Layout
+# ==================================================================
+
+# The router's own commands of the grade, beside those of the released flow
+FAST_ROUTER_ENV = $(ROUTER_ENV) ROUTER_FAST_PROCS=tools/router_fast.tcl
+
+# ==================================================================
 # Synthesis
 # ==================================================================
 
