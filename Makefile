@@ -19,6 +19,7 @@ include model/model.mk
 include eco/kit.mk
 include eco/eco.mk
 include checks/eco_checks.mk
+include checks/hold_cells.mk
 include fast/fast.mk
 
 .PHONY: help
