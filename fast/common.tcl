@@ -6,6 +6,8 @@ source flow/kit.tcl
 source flow/settings.tcl
 source flow/corners.tcl
 source fast/settings.tcl
+source $::env(ROUTER_ECO_PROCS)
+source $::env(ROUTER_FAST_PROCS)
 
 set raised_rules $::env(FAST_RULES)
 
@@ -110,4 +112,106 @@ proc report_cell_kinds {stage} {
     $stage [dict get $counts cells] [dict get $counts hold] [dict get $counts buffer] \
     [dict get $counts inverter] [dict get $counts rvt] [dict get $counts slvt] \
     [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]
+}
+
+# Lead of each clock gate's clock pin on the register that launches its
+# enable, worst first, at the slow corner
+proc report_gate_leads {stage {limit 65}} {
+  set leads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set paths [find_timing_paths -to [get_pins $name/ENA] -path_delay max -scenes slow -group_path_count 1]
+    if {![llength $paths]} {
+      continue
+    }
+    set path [lindex $paths 0]
+    set launch [get_property $path startpoint]
+    if {![get_property $launch is_port]} {
+      set clock_pin [get_pins -quiet [get_full_name [get_property $launch instance]]/CLK]
+      if {[llength $clock_pin]} {
+        set launch $clock_pin
+      }
+    }
+    set gate_arrival [mean_arrival [get_pins $name/CLK] slow]
+    set launch_arrival [mean_arrival $launch slow]
+    if {$gate_arrival eq "" || $launch_arrival eq ""} {
+      continue
+    }
+    set fanout [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+    lappend leads [list [expr {$launch_arrival - $gate_arrival}] $name [get_property $path slack] $fanout]
+  }
+  set leads [lsort -real -decreasing -index 0 $leads]
+  set over 0
+  foreach lead $leads {
+    if {[lindex $lead 0] > $limit} {
+      incr over
+    }
+  }
+  puts [format "%-8s clock gates %d, %d lead their enable's register by over %d ps" \
+    $stage [llength $leads] $over $limit]
+  foreach lead [lrange $leads 0 7] {
+    lassign $lead value name slack fanout
+    puts [format "%-8s   lead %6.1f  enable slack %7.1f  loads %4d  %s" $stage $value $slack $fanout $name]
+  }
+}
+
+# Clock arrival of the port registers against the mean of all registers
+# of the pipe clock, at both corners
+proc report_port_clocks {stage} {
+  set pins [register_clock_pins clk_pipe]
+  foreach corner $::corners {
+    set arrivals {}
+    foreach pin $pins {
+      set arrival [mean_arrival $pin $corner]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+    set mean($corner) [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  foreach group {pipe* wr_* bus_*} {
+    foreach direction {input output} {
+      set ports [get_ports -quiet -filter "direction == $direction" $group]
+      if {![llength $ports]} {
+        continue
+      }
+      if {$direction eq "input"} {
+        set ends [get_fanout -from $ports -endpoints_only]
+      } else {
+        set ends [get_fanin -to $ports -startpoints_only]
+      }
+      set clock_pins {}
+      foreach pin $ends {
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set clock_pin [get_pins -quiet [get_full_name [get_property $pin instance]]/CLK]
+        if {[llength $clock_pin]} {
+          lappend clock_pins $clock_pin
+        }
+      }
+      set clock_pins [lsort -unique $clock_pins]
+      set line [format "%-8s %-6s %-6s %5d registers" $stage $group $direction [llength $clock_pins]]
+      foreach corner $::corners {
+        set offsets {}
+        foreach pin $clock_pins {
+          set arrival [mean_arrival $pin $corner]
+          if {$arrival ne ""} {
+            lappend offsets [expr {$arrival - $mean($corner)}]
+          }
+        }
+        if {![llength $offsets]} {
+          append line "  $corner none"
+          continue
+        }
+        append line [format "  %s %+6.1f to %+6.1f (mean %+6.1f)" $corner \
+          [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
+          [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]]
+      }
+      puts $line
+    }
+  }
 }
