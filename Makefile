@@ -37,7 +37,7 @@ CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 FLOW_CHECK_ENV = $(FLOW_ENV) PLACED_DEF=$(PLACED_DEF) FLOW_LOGS=$(FLOW_BUILD)/logs
 
 test: ci-signoff flow-check flow-check-bad placed-equiv early-signoff floorplan-check floorplan-check-bad \
-      eco-kit-doc-check eco-kit-doc-check-bad banned-count-bad banned-count-wide-bad
+      eco-kit-doc-check eco-kit-doc-check-bad banned-count-bad banned-count-wide-bad hold-cells-bad fast-test
 	@echo "test: passed"
 
 ci-signoff:
@@ -85,13 +85,16 @@ early-signoff: $(FLOW_BUILD)/6_place.odb
 
 SIGNOFF_JOBS    ?= 4
 SIGNOFF_ARGS    ?=
-SIGNOFF_OUT     := $(BUILD)/signoff/tbe
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/tbe_eco
-FINAL_NETLIST   := $(FLOW_BUILD)/9_final.netlist.v
-ECO_NETLIST     := $(ECO2_BUILD)/eco_final.netlist.v
+SIGNOFF_OUT      := $(BUILD)/signoff/tbe
+ECO_SIGNOFF_OUT  := $(BUILD)/signoff/tbe_eco
+FAST_SIGNOFF_OUT := $(BUILD)/signoff/tbe_fast
+FINAL_NETLIST    := $(FLOW_BUILD)/9_final.netlist.v
+ECO_NETLIST      := $(ECO2_BUILD)/eco_final.netlist.v
+FAST_FINAL_NETLIST := $(FAST_BUILD)/9_final.netlist.v
 
 BASELINE_VIEWS := $(FLOW_BUILD)/tbe_final.def $(FLOW_BUILD)/tbe_final.gds $(FINAL_NETLIST)
 ECO_FINAL      := $(ECO2_BUILD)/tbe_eco.def $(ECO2_BUILD)/tbe_eco.gds $(ECO_NETLIST) $(ECO_VIEWS) $(ECO2_VIEWS)
+FAST_FINAL     := $(FAST_BUILD)/tbe_fast.def $(FAST_BUILD)/tbe_fast.gds $(FAST_FINAL_NETLIST) $(FAST_BUILD)/6_place.odb
 
 # $(call signoff_run,CONFIGURATION,OUT)
 signoff_run = { signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(2) > $(2).log 2>&1; echo $$? > $(2).status; }
@@ -99,15 +102,17 @@ signoff_run = { signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(2) >
 # $(call own_checks_run,NETLIST,DEF,LOG)
 own_checks_run = $(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(1) SLVT_INPUT=$(2) > $(3) 2>&1
 
-# The baseline and the kit-update ECO are signed off side by side, each by
-# the whole sign-off run, and then the own checks run on both final
-# netlists. Anything failing fails the target, after all have run.
-signoff: $(BASELINE_VIEWS) $(ECO_FINAL)
+# The baseline, the kit-update ECO and the 1.25 GHz grade are signed off
+# side by side, each by the whole sign-off run, and then the own checks
+# run on the three final netlists. Anything failing fails the target,
+# after all have run.
+signoff: $(BASELINE_VIEWS) $(ECO_FINAL) $(FAST_FINAL)
 	@mkdir -p $(BUILD)/signoff
 	$(call signoff_run,signoff/tbe.toml,$(SIGNOFF_OUT)) & \
 	$(call signoff_run,signoff/tbe_eco.toml,$(ECO_SIGNOFF_OUT)) & \
+	$(call signoff_run,signoff/tbe_fast.toml,$(FAST_SIGNOFF_OUT)) & \
 	wait
-	@tail -n 40 $(SIGNOFF_OUT).log; tail -n 40 $(ECO_SIGNOFF_OUT).log
+	@tail -n 40 $(SIGNOFF_OUT).log; tail -n 40 $(ECO_SIGNOFF_OUT).log; tail -n 40 $(FAST_SIGNOFF_OUT).log
 	@failed=0; \
 	$(call own_checks_run,$(FINAL_NETLIST),$(FLOW_BUILD)/tbe_final.def,$(BUILD)/signoff/own_baseline.log) || failed=1; \
 	$(call own_checks_run,$(ECO_NETLIST),$(ECO2_BUILD)/tbe_eco.def,$(BUILD)/signoff/own_eco.log) || failed=1; \
@@ -115,10 +120,13 @@ signoff: $(BASELINE_VIEWS) $(ECO_FINAL)
 	$(MAKE) --no-print-directory frozen-check > $(BUILD)/signoff/frozen_eco.log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory frozen-check-round > $(BUILD)/signoff/frozen_round.log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory eco-equiv > $(BUILD)/signoff/equiv_eco.log 2>&1 || failed=1; \
-	grep -h -E '^(SCAN SHIFT|RESET XCHECK|SLVT|BANNED|FROZEN) |Verdict' $(BUILD)/signoff/own_baseline.log \
-	  $(BUILD)/signoff/own_eco.log $(BUILD)/signoff/banned_eco.log $(BUILD)/signoff/frozen_eco.log \
-	  $(BUILD)/signoff/frozen_round.log $(BUILD)/signoff/equiv_eco.log; \
-	exit $$(( $$(cat $(SIGNOFF_OUT).status) | $$(cat $(ECO_SIGNOFF_OUT).status) | failed ))
+	$(MAKE) --no-print-directory fast-own-checks > $(BUILD)/signoff/own_fast.log 2>&1 || failed=1; \
+	grep -h -E '^(SCAN SHIFT|RESET XCHECK|SLVT|BANNED|FROZEN|HOLD CELLS) |Verdict|^fast|passed,|^FAIL' \
+	  $(BUILD)/signoff/own_baseline.log $(BUILD)/signoff/own_eco.log $(BUILD)/signoff/banned_eco.log \
+	  $(BUILD)/signoff/frozen_eco.log $(BUILD)/signoff/frozen_round.log $(BUILD)/signoff/equiv_eco.log \
+	  $(BUILD)/signoff/own_fast.log; \
+	exit $$(( $$(cat $(SIGNOFF_OUT).status) | $$(cat $(ECO_SIGNOFF_OUT).status) | \
+	          $$(cat $(FAST_SIGNOFF_OUT).status) | failed ))
 
 # The post-ECO netlist against the RTL
 eco-equiv: $(ECO_NETLIST)

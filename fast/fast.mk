@@ -94,6 +94,74 @@ $(FAST_BUILD)/tbe_fast.gds: $(call fast_stamps,flow/gds_merge.py $(FAST_BUILD)/t
 	@tail -n 1 $(FAST_BUILD)/logs/gds.log
 
 # ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# The released hand-off script, on the grade's final database, timed and
+# extracted with the raised rules, into a folder of its own
+FAST_HANDOFF_DIR   := $(BUILD)/handoff_fast
+FAST_HANDOFF_SPEF  := $(FAST_BUILD)/tbe_fast.spef
+FAST_HANDOFF_STAMPS = $(call fast_stamps,flow/handoff.tcl $(FAST_BACK) $(FAST_BUILD)/9_final.odb $(FAST_SHIFT_SDC))
+
+FAST_HANDOFF_ENV = $(FAST_ENV) HANDOFF_DIR=$(FAST_HANDOFF_DIR) HANDOFF_SOURCE=$(FAST_BUILD)/9_final.odb \
+                   HANDOFF_RULES=$(FAST_RULES) SHIFT_SDC=$(FAST_SHIFT_SDC)
+
+FAST_HANDOFF_VIEWS  := $(addprefix $(FAST_HANDOFF_DIR)/,tbe.lef tbe.v tbe_func.sdc tbe_shift.sdc)
+FAST_HANDOFF_MODELS := $(addprefix $(FAST_HANDOFF_DIR)/,tbe_ss.lib tbe_tt.lib tbe_ff.lib)
+FAST_HANDOFF_SPEFS  := $(addprefix $(FAST_HANDOFF_DIR)/,tbe_ss.spef tbe_tt.spef tbe_ff.spef)
+
+$(FAST_HANDOFF_VIEWS) &: $(FAST_HANDOFF_STAMPS)
+	@mkdir -p $(FAST_HANDOFF_DIR)/logs
+	$(FAST_HANDOFF_ENV) HANDOFF_PART=views $(PNR) -log $(FAST_HANDOFF_DIR)/logs/views.log flow/handoff.tcl
+
+$(FAST_HANDOFF_DIR)/tbe_%.lib: $(FAST_HANDOFF_STAMPS)
+	@mkdir -p $(FAST_HANDOFF_DIR)/logs
+	$(FAST_HANDOFF_ENV) HANDOFF_PART=$* $(PNR) -log $(FAST_HANDOFF_DIR)/logs/model_$*.log flow/handoff.tcl
+
+$(FAST_HANDOFF_SPEF): $(call fast_stamps,flow/spef.tcl $(FAST_BUILD)/tbe_fast.def $(FAST_RULES))
+	$(FAST_ENV) SPEF_DEF=$(FAST_BUILD)/tbe_fast.def SPEF_RULES=$(FAST_RULES) SPEF_OUT=$@ \
+	  $(EXTRACT_TOOL) flow/spef.tcl > $(FAST_BUILD)/logs/spef.log 2>&1 || { tail -n 20 $(FAST_BUILD)/logs/spef.log; exit 1; }
+
+# The kit has one set of extraction rules, so each corner's file holds
+# the same parasitics.
+$(FAST_HANDOFF_DIR)/tbe_%.spef: $(FAST_HANDOFF_SPEF)
+	@mkdir -p $(FAST_HANDOFF_DIR)
+	cp $< $@
+
+$(FAST_HANDOFF_DIR)/tbe.gds: $(FAST_BUILD)/tbe_fast.gds
+	@mkdir -p $(FAST_HANDOFF_DIR)
+	cp $< $@
+
+$(FAST_HANDOFF_DIR)/pin_order.txt: $(FAST_BUILD)/2_pins.odb
+	@mkdir -p $(FAST_HANDOFF_DIR)
+	cp $(FAST_BUILD)/pin_order.txt $@
+
+$(FAST_HANDOFF_DIR)/scan_chains.txt: $(FAST_BUILD)/5_stitch.odb
+	@mkdir -p $(FAST_HANDOFF_DIR)
+	cp $(FAST_BUILD)/scan_chains.txt $@
+
+fast-handoff: $(FAST_HANDOFF_VIEWS) $(FAST_HANDOFF_MODELS) $(FAST_HANDOFF_SPEFS) $(FAST_HANDOFF_DIR)/tbe.gds \
+              $(FAST_HANDOFF_DIR)/pin_order.txt $(FAST_HANDOFF_DIR)/scan_chains.txt
+
+# The released views and the grade's are built by one target.
+handoff: fast-handoff
+
+# ------------------------------------------------------------------
+# Final timing
+# ------------------------------------------------------------------
+
+# Each corner in a session of its own, on the sign-off extractor's
+# parasitics with the raised rules, as sign-off times it
+$(FAST_BUILD)/reports/timing_%.txt: $(call fast_stamps,flow/final_timing.tcl $(FAST_HANDOFF_SPEF) $(FAST_BUILD)/9_final.odb)
+	@mkdir -p $(FAST_BUILD)/reports
+	$(FAST_ENV) TIMING_CORNER=$* TIMING_DB=$(FAST_BUILD)/9_final.odb TIMING_SPEF=$(FAST_HANDOFF_SPEF) \
+	  $(PNR) flow/final_timing.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	@mv -f $@.log $@
+
+fast-final-timing: $(FAST_BUILD)/reports/timing_slow.txt $(FAST_BUILD)/reports/timing_fast.txt
+	@grep -h '^timing' $^
+
+# ------------------------------------------------------------------
 # Checks of the placed grade
 # ------------------------------------------------------------------
 
@@ -121,8 +189,28 @@ fast-early-signoff: $(FAST_BUILD)/6_place.odb
 fast-placed-equiv: $(FAST_BUILD)/6_place.netlist.v
 	$(MAKE) --no-print-directory fast-equiv FAST_EQUIV_NETLIST=$< FAST_EQUIV_DIR=$(FAST_CI)/equiv
 
-fast-test: fast-flow-check fast-floorplan-check fast-early-signoff fast-placed-equiv
+fast-test: fast-flow-check fast-floorplan-check fast-early-signoff fast-placed-equiv fast-handoff fast-own-checks fast-final-timing
 	@echo "fast-test: passed"
+
+# ------------------------------------------------------------------
+# Own checks of the final grade
+# ------------------------------------------------------------------
+
+# Scan shift, reset, SLVT share, banned cells under the wider reading,
+# floorplan and flow checks, hold cells by kind of path, equivalence of
+# the final netlist and the grade's clock and utilization figures. Every
+# check runs, and any failure fails the target.
+fast-own-checks: $(FAST_BUILD)/9_final.netlist.v $(FAST_BUILD)/tbe_fast.def $(FAST_BUILD)/6_place.odb
+	@failed=0; \
+	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(FAST_BUILD)/9_final.netlist.v \
+	  CHAIN_FILE=$(FAST_BUILD)/scan_chains.txt SLVT_INPUT=$(FAST_BUILD)/tbe_fast.def || failed=1; \
+	$(MAKE) --no-print-directory banned-count-wide BANNED_NETLIST=$(FAST_BUILD)/9_final.netlist.v || failed=1; \
+	$(MAKE) --no-print-directory fast-floorplan-check fast-flow-check || failed=1; \
+	$(MAKE) --no-print-directory hold-cells HOLD_NETLIST=$(FAST_BUILD)/9_final.netlist.v || failed=1; \
+	$(MAKE) --no-print-directory fast-equiv FAST_EQUIV_NETLIST=$(FAST_BUILD)/9_final.netlist.v || failed=1; \
+	grep -E '^final +(slow|fast|cells|clock gates|pipe|wr_|bus_)' $(FAST_BUILD)/logs/9_final.log || failed=1; \
+	grep -E '^Design area' $(FAST_BUILD)/logs/9_final.log | tail -n 1 || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "fast own checks: FAIL"; exit 1; fi; echo "fast own checks: passed"
 
 # ------------------------------------------------------------------
 # Targets
@@ -139,4 +227,4 @@ fast-route: $(FAST_BUILD)/8_route.odb
 fast-gds: $(FAST_BUILD)/tbe_fast.gds
 
 .PHONY: fast-synth fast-place fast-cts fast-route fast-gds fast-test fast-flow-check fast-floorplan-check \
-  fast-early-signoff fast-placed-equiv
+  fast-early-signoff fast-placed-equiv fast-handoff fast-own-checks fast-final-timing
