@@ -20,8 +20,19 @@ final netlists. ``make handoff`` followed in the same checkout.
 ==========
 
 The rebuilt baseline DEF and the DEF after the second round are the same
-files as those of runs signoff-4 and eco-2 (same SHA-256). The verdicts and
-own checks were as below.
+files as those of runs signoff-4 and eco-2 (same SHA-256). A clean-checkout
+build of 2384175 gave the same three released DEFs, listed below, and a
+release run must rebuild them with these SHA-256 sums.
+
+============================  ====================================================================
+DEF                           SHA-256
+============================  ====================================================================
+``build/flow/tbe_final.def``  ``7ba0b489fa99f05b0845fe267e92b0d5d6d255df2e251ad543a01f28824bd4b8``
+``build/eco/tbe_eco.def``     ``f21e81ab15ea9468341a4fce07255f108b7debd44134d54066a6a612010d5389``
+``build/eco2/tbe_eco.def``    ``f137bc4ce1211f43a5ad2a9934c9c8f1f6070d50cf4fe9e345c62a43fb7eb87a``
+============================  ====================================================================
+
+The verdicts and own checks were as below.
 
 .. code-block:: text
 

@@ -29,7 +29,8 @@ The run ended as below.
    SIGNOFF PASS tbe-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
 The lock check had nothing to compare in the scratch checkout that the run
-used, which lies outside the project's shared folder. The main figures are
+used, because the locked limits that it compares against were not reachable
+from that checkout. The main figures are
 listed below, with those of the baseline (run signoff-4) beside them.
 
 =================================  ==================  ==================
