@@ -46,6 +46,77 @@ proc repair_hold {margin} {
 }
 
 # ------------------------------------------------------------------
+# Lane strips
+# ------------------------------------------------------------------
+
+# The released floorplan gives each lane a strip of 25 um west of its
+# SRAM. The grade widens each to the west, up to the halo of the next
+# SRAM, and holds the lane's cell area to a share of the widened strip.
+# Returns the number of lanes over their ceiling.
+proc widen_lane_strips {share} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core_lx [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+  set failures 0
+  foreach region [$block getRegions] {
+    if {![regexp {^lane([0-9])_region$} [$region getName] -> lane]} {
+      continue
+    }
+    set sram [$block findInst u_lane$lane.u_sram.u_ram]
+    set sram_lx [expr {[[$sram getBBox] xMin] / double($dbu)}]
+    set box [lindex [$region getBoundaries] 0]
+    set lx [expr {max($sram_lx - $::grade_lane_strip, $core_lx)}]
+    foreach other [$block getInsts] {
+      if {![[$other getMaster] isBlock] || $other eq $sram} {
+        continue
+      }
+      set bbox [$other getBBox]
+      set other_ux [expr {[$bbox xMax] / double($dbu) + $::sram_halo_x}]
+      if {$other_ux > $lx && $other_ux <= $sram_lx && [$bbox yMax] > [$box yMin] && [$bbox yMin] < [$box yMax]} {
+        set lx $other_ux
+      }
+    }
+    set box_ux [$box xMax]
+    set box_ly [$box yMin]
+    set box_uy [$box yMax]
+
+    # Region boxes cannot be edited, so the region is made anew.
+    set members {}
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        lappend members $inst
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    set name [$region getName]
+    set type [$region getRegionType]
+    odb::dbRegion_destroy $region
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    odb::dbBox_create $region [expr {round($lx * $dbu)}] $box_ly $box_ux $box_uy
+    set group [odb::dbGroup_create $region ${name}_group]
+    foreach inst $members {
+      $group addInst $inst
+    }
+
+    set area 0.0
+    foreach inst $members {
+      set master [$inst getMaster]
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    }
+    set strip_area [expr {($box_ux / double($dbu) - $lx) * ($box_uy - $box_ly) / double($dbu)}]
+    set ceiling [expr {$share * $strip_area}]
+    puts [format "lane %d strip %.2f to %.2f um, cells %.1f um2, ceiling %.1f um2, %s" \
+      $lane $lx [expr {$box_ux / double($dbu)}] $area $ceiling [expr {$area <= $ceiling ? "within" : "OVER"}]]
+    if {$area > $ceiling} {
+      incr failures
+    }
+  }
+  return $failures
+}
+
+# ------------------------------------------------------------------
 # Loading
 # ------------------------------------------------------------------
 

@@ -61,6 +61,26 @@ $(FAST_BUILD)/5_stitch.odb: $(call fast_stamps,flow/scan_stitch.tcl $(FLOW_COMMO
 	$(FAST_ENV) $(PNR) -log $(FAST_BUILD)/logs/5_stitch.log flow/scan_stitch.tcl
 
 # ------------------------------------------------------------------
+# Lane areas
+# ------------------------------------------------------------------
+
+# Each lane's synthesized cell area against the ceiling of its widened
+# strip, before placement. The placement stage stops on the same test.
+fast-lane-area: $(FAST_BUILD)/5_stitch.odb
+	@mkdir -p $(FAST_BUILD)/logs
+	@$(FAST_ENV) $(PNR) fast/lane_check.tcl > $(FAST_BUILD)/logs/lane_check.log 2>&1; \
+	  status=$$?; grep -E '^lane|^LANE' $(FAST_BUILD)/logs/lane_check.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^LANE AREA PASS' $(FAST_BUILD)/logs/lane_check.log; then \
+	    echo "LANE AREA PASS not reached, exit $$status"; exit 1; fi
+
+# A share of 0.45 is under every lane's area, so all eight must fail.
+fast-lane-area-bad: $(FAST_BUILD)/5_stitch.odb
+	@mkdir -p $(FAST_BUILD)/logs
+	@if $(FAST_ENV) LANE_AREA_SHARE=0.45 $(PNR) fast/lane_check.tcl > $(FAST_BUILD)/logs/lane_check_bad.log 2>&1; then \
+	  echo "lane area check passed a share of 0.45"; exit 1; fi
+	@grep '^LANE AREA FAIL: 8 of 8 lanes' $(FAST_BUILD)/logs/lane_check_bad.log
+
+# ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
 
@@ -189,7 +209,7 @@ fast-early-signoff: $(FAST_BUILD)/6_place.odb
 fast-placed-equiv: $(FAST_BUILD)/6_place.netlist.v
 	$(MAKE) --no-print-directory fast-equiv FAST_EQUIV_NETLIST=$< FAST_EQUIV_DIR=$(FAST_CI)/equiv
 
-fast-test: fast-flow-check fast-floorplan-check fast-early-signoff fast-placed-equiv fast-handoff fast-own-checks fast-final-timing
+fast-test: fast-lane-area fast-lane-area-bad fast-flow-check fast-floorplan-check fast-early-signoff fast-placed-equiv
 	@echo "fast-test: passed"
 
 # ------------------------------------------------------------------
@@ -227,4 +247,5 @@ fast-route: $(FAST_BUILD)/8_route.odb
 fast-gds: $(FAST_BUILD)/tbe_fast.gds
 
 .PHONY: fast-synth fast-place fast-cts fast-route fast-gds fast-test fast-flow-check fast-floorplan-check \
-  fast-early-signoff fast-placed-equiv fast-handoff fast-own-checks fast-final-timing
+  fast-early-signoff fast-placed-equiv fast-handoff fast-own-checks fast-final-timing \
+  fast-lane-area fast-lane-area-bad

@@ -19,69 +19,8 @@ proc microns {value} {
 # Lane strips
 # ------------------------------------------------------------------
 
-# The released floorplan gives each lane a strip of 25 um west of its
-# SRAM. The grade widens each to the west, up to the halo of the next
-# SRAM, and checks the lane's cell area against its ceiling first.
-set strip_failures 0
-foreach region [$block getRegions] {
-  if {![regexp {^lane([0-9])_region$} [$region getName] -> lane]} {
-    continue
-  }
-  set sram [$block findInst u_lane$lane.u_sram.u_ram]
-  set sram_lx [microns [[$sram getBBox] xMin]]
-  set box [lindex [$region getBoundaries] 0]
-  set lx [expr {$sram_lx - $grade_lane_strip}]
-  set lx [expr {max($lx, [microns [$core xMin]])}]
-  foreach other [$block getInsts] {
-    if {![[$other getMaster] isBlock] || $other eq $sram} {
-      continue
-    }
-    set bbox [$other getBBox]
-    set other_ux [expr {[microns [$bbox xMax]] + $sram_halo_x}]
-    if {$other_ux > $lx && $other_ux <= $sram_lx && [$bbox yMax] > [$box yMin] && [$bbox yMin] < [$box yMax]} {
-      set lx $other_ux
-    }
-  }
-  set box_ux [$box xMax]
-  set box_ly [$box yMin]
-  set box_uy [$box yMax]
-
-  # Region boxes cannot be edited, so the region is made anew.
-  set members {}
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      lappend members $inst
-      $group removeInst $inst
-    }
-    odb::dbGroup_destroy $group
-  }
-  set name [$region getName]
-  set type [$region getRegionType]
-  odb::dbRegion_destroy $region
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType $type
-  set box [odb::dbBox_create $region [expr {round($lx * $dbu)}] $box_ly $box_ux $box_uy]
-  set group [odb::dbGroup_create $region ${name}_group]
-  foreach inst $members {
-    $group addInst $inst
-  }
-
-  set area 0.0
-  foreach inst $members {
-    set master [$inst getMaster]
-    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  }
-  set strip_area [expr {([microns [$box xMax]] - $lx) * ([microns [$box yMax]] - [microns [$box yMin]])}]
-  set ceiling [expr {$lane_area_share * $strip_area}]
-  set verdict [expr {$area <= $ceiling ? "within" : "OVER"}]
-  puts [format "place: lane %d strip %.2f to %.2f um, cells %.1f um2, ceiling %.1f um2, %s" \
-    $lane $lx [microns [$box xMax]] $area $ceiling $verdict]
-  if {$area > $ceiling} {
-    incr strip_failures
-  }
-}
-if {$strip_failures} {
-  error "$strip_failures lanes hold more cell area than their ceiling"
+if {[widen_lane_strips $lane_area_share] > 0} {
+  error "lanes hold more cell area than their ceiling"
 }
 
 # ------------------------------------------------------------------
