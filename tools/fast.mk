@@ -69,4 +69,42 @@ fast-equiv: $(FAST_EQUIV_NETLIST) $(FAST_SYNTH_DIR)/tbe.v
 	@cd $$(realpath $(FAST_EQUIV_DIR)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep -h 'Verdict' eqcheck.out || tail -n 20 eqcheck.out; exit $$status
 
-.PHONY: fast-equiv
+# The tree stage copies clock gates, and a proof of the final netlist
+# against the RTL with free registers finds no relation between them. The
+# final netlist is therefore proved against the placed one, register by
+# register with the copies allowed, and the placed one against the RTL
+# by fast-equiv.
+FAST_EQUIV_PLACED ?= $(FAST_BUILD)/6_place.netlist.v
+FAST_EQUIV_FINAL  ?= $(FAST_BUILD)/9_final.netlist.v
+FAST_LAYOUT_EQUIV_DIR ?= $(FAST_BUILD)/equiv_layout
+
+fast-equiv-layout: $(FAST_EQUIV_PLACED) $(FAST_EQUIV_FINAL)
+	@echo "equivalence: $(FAST_EQUIV_FINAL) against $(FAST_EQUIV_PLACED)"
+	@rm -rf $(FAST_LAYOUT_EQUIV_DIR)
+	@mkdir -p $(FAST_LAYOUT_EQUIV_DIR)/in
+	@python3 tools/drop_port.py tbe $(FAST_EQUIV_PLACED) $(FAST_LAYOUT_EQUIV_DIR)/in/placed.v scan_out
+	@python3 tools/drop_port.py tbe $(FAST_EQUIV_FINAL) $(FAST_LAYOUT_EQUIV_DIR)/in/net.v scan_out
+	@$(SYNTH) ref --top tbe $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	  --findings $(FAST_LAYOUT_EQUIV_DIR)/findings.txt -o $(FAST_LAYOUT_EQUIV_DIR)/ref.v $(FAST_RTL) \
+	  > $(FAST_LAYOUT_EQUIV_DIR)/ref.log 2>&1 || { cat $(FAST_LAYOUT_EQUIV_DIR)/ref.log; exit 1; }
+	@cp $(FAST_LAYOUT_EQUIV_DIR)/ref.v.boxes $(FAST_LAYOUT_EQUIV_DIR)/in/ref.v.boxes
+	@sed -e "s|@LIBERTY@|$(shell echo $(SLOW_LIBS) | sed "s/[^ ]*/'&'/g; s/ /, /g")|" \
+	    -e "s|@THREADS@|$(THREADS)|" tools/equiv_layout.yaml > $(FAST_LAYOUT_EQUIV_DIR)/job.yaml
+	@cd $$(realpath $(FAST_LAYOUT_EQUIV_DIR)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; grep -h 'Verdict' eqcheck.out || tail -n 20 eqcheck.out; exit $$status
+
+# The first inverter of the final netlist turned into a buffer must not
+# pass. The checker ends such a run as inconclusive (exit 2), with the
+# gate copies left unpaired, or as not equivalent (exit 1).
+FAST_EQUIV_BAD_DIR ?= $(FAST_BUILD)/equiv_layout_bad
+
+fast-equiv-layout-bad: $(FAST_EQUIV_PLACED) $(FAST_EQUIV_FINAL)
+	@mkdir -p $(FAST_EQUIV_BAD_DIR)
+	awk '!done && /^ *INVx[0-9]+_ASAP7_75t_[A-Z]+ / {sub(/INVx[0-9]+_ASAP7_75t_[A-Z]+/, "BUFx2_ASAP7_75t_L"); done = 1} {print}' \
+	  $(FAST_EQUIV_FINAL) > $(FAST_EQUIV_BAD_DIR)/inverter_as_buffer.v
+	@if $(MAKE) --no-print-directory fast-equiv-layout FAST_EQUIV_FINAL=$(FAST_EQUIV_BAD_DIR)/inverter_as_buffer.v \
+	  FAST_LAYOUT_EQUIV_DIR=$(FAST_EQUIV_BAD_DIR)/job > $(FAST_EQUIV_BAD_DIR)/equiv.log 2>&1; then \
+	  echo "layout equivalence passed a netlist with an inverter turned into a buffer"; exit 1; fi
+	@grep -h -E 'Verdict: (NOT EQUIVALENT \(exit 1\)|INCONCLUSIVE \(exit 2\))' $(FAST_EQUIV_BAD_DIR)/job/eqcheck.out | cut -c1-120
+
+.PHONY: fast-equiv fast-equiv-layout fast-equiv-layout-bad
