@@ -201,7 +201,7 @@ fast-floorplan-check: $(FAST_BUILD)/6_place.odb
 	  $(CHECK_TOOL) checks/floorplan_check.tcl > $(FAST_CI)/floorplan_check.log 2>&1; \
 	  status=$$?; grep -E '^FAIL|passed,' $(FAST_CI)/floorplan_check.log; exit $$status
 
-fast-early-signoff: $(FAST_BUILD)/6_place.odb
+fast-early-signoff: $(FAST_BUILD)/6_place.odb $(FAST_RULES)
 	@mkdir -p $(FAST_CI)
 	signoff run signoff/tbe_fast.toml --early $(FAST_BUILD)/6_place.def --out $(FAST_CI)/early \
 	  > $(FAST_CI)/early.log 2>&1; status=$$?; tail -n 12 $(FAST_CI)/early.log; exit $$status
@@ -218,16 +218,18 @@ fast-test: fast-lane-area fast-lane-area-bad fast-flow-check fast-floorplan-chec
 
 # Scan shift, reset, SLVT share, banned cells under the wider reading,
 # floorplan and flow checks, hold cells by kind of path, equivalence of
-# the final netlist and the grade's clock and utilization figures. Every
-# check runs, and any failure fails the target.
-fast-own-checks: $(FAST_BUILD)/9_final.netlist.v $(FAST_BUILD)/tbe_fast.def $(FAST_BUILD)/6_place.odb
+# the final netlist to the RTL in two steps (placed netlist to the RTL,
+# final netlist to the placed one) and the grade's clock and utilization
+# figures. Every check runs, and any failure fails the target.
+fast-own-checks: $(FAST_BUILD)/9_final.netlist.v $(FAST_BUILD)/tbe_fast.def $(FAST_BUILD)/6_place.netlist.v
 	@failed=0; \
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(FAST_BUILD)/9_final.netlist.v \
 	  CHAIN_FILE=$(FAST_BUILD)/scan_chains.txt SLVT_INPUT=$(FAST_BUILD)/tbe_fast.def || failed=1; \
 	$(MAKE) --no-print-directory banned-count-wide BANNED_NETLIST=$(FAST_BUILD)/9_final.netlist.v || failed=1; \
 	$(MAKE) --no-print-directory fast-floorplan-check fast-flow-check || failed=1; \
 	$(MAKE) --no-print-directory hold-cells HOLD_NETLIST=$(FAST_BUILD)/9_final.netlist.v || failed=1; \
-	$(MAKE) --no-print-directory fast-equiv FAST_EQUIV_NETLIST=$(FAST_BUILD)/9_final.netlist.v || failed=1; \
+	$(MAKE) --no-print-directory fast-equiv FAST_EQUIV_NETLIST=$(FAST_BUILD)/6_place.netlist.v || failed=1; \
+	$(MAKE) --no-print-directory fast-equiv-layout fast-equiv-layout-bad || failed=1; \
 	grep -E '^final +(slow|fast|cells|clock gates|pipe|wr_|bus_)' $(FAST_BUILD)/logs/9_final.log || failed=1; \
 	grep -E '^Design area' $(FAST_BUILD)/logs/9_final.log | tail -n 1 || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "fast own checks: FAIL"; exit 1; fi; echo "fast own checks: passed"
