@@ -464,9 +464,14 @@ by_role = {}
 by_role_kind = {}
 other_prefixes = {}
 hold_named_others = {}
+by_repair_kind = {}
 for number, (master, name, pins) in enumerate(module.instances):
     title, prefix = role(name)
     family = HOLD_MASTER.match(master)
+    if title == "hold":
+        group = "HB cells" if family else "BUF cells" if master.startswith("BUF") else "other cells"
+        key = (graph.kind(number), group)
+        by_repair_kind[key] = by_repair_kind.get(key, 0) + 1
     if not family:
         if title == "hold":
             hold_named_others[master] = hold_named_others.get(master, 0) + 1
@@ -488,6 +493,7 @@ print()
 table("Kind of path", KINDS, HOLD_FAMILIES, by_kind)
 table("Name role", roles, HOLD_FAMILIES, by_role)
 table("Name role", roles, KINDS, by_role_kind)
+table("Hold repair", KINDS, ("HB cells", "BUF cells", "other cells"), by_repair_kind)
 for prefix, count in sorted(other_prefixes.items()):
     print("%-18s%-48s%10d" % (OTHER_ROLE, "prefix " + prefix, count))
 for master, count in sorted(hold_named_others.items()):
