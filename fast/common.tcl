@@ -116,6 +116,62 @@ proc widen_lane_strips {share} {
   return $failures
 }
 
+# Rows end at the halo of their lane's SRAM, and an M5 strap that runs in
+# the halo meets no rail, so the last microns of a strip are fed along the
+# rails from the last strap inside it. Where that reach exceeds
+# strip_end_reach, the rest of the strip end is kept free of cells, since
+# their current there sets the worst static drop. Returns the area kept out.
+proc block_strip_ends {reach} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set straps {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > 20 * $dbu} {
+          lappend straps [list $net_name [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  set kept_out 0.0
+  foreach region [$block getRegions] {
+    if {![regexp {^lane([0-9])_region$} [$region getName] -> lane]} {
+      continue
+    }
+    set box [lindex [$region getBoundaries] 0]
+    set nearest [dict create]
+    foreach strap $straps {
+      lassign $strap net_name lx ux ly uy
+      set overlap [expr {min($uy, [$box yMax]) - max($ly, [$box yMin])}]
+      if {$lx < [$box xMin] || $ux > [$box xMax] || $overlap < 0.5 * ([$box yMax] - [$box yMin])} {
+        continue
+      }
+      if {![dict exists $nearest $net_name] || $ux > [dict get $nearest $net_name]} {
+        dict set nearest $net_name $ux
+      }
+    }
+    if {[dict size $nearest] != 2} {
+      error "lane $lane strip holds no M5 strap of each supply"
+    }
+    set fed [tcl::mathfunc::min {*}[dict values $nearest]]
+    set gap [expr {([$box xMax] - $fed) / double($dbu)}]
+    if {$gap <= $reach} {
+      continue
+    }
+    set lx [expr {$fed / double($dbu) + $reach}]
+    set ux [expr {[$box xMax] / double($dbu)}]
+
+    # Soft, because the row-end and tap cells stand in it. Placement keeps
+    # the logic out, and the repair buffers that come later may still land
+    # there.
+    create_blockage -soft -region [list $lx [expr {[$box yMin] / double($dbu)}] $ux [expr {[$box yMax] / double($dbu)}]]
+    set kept_out [expr {$kept_out + ($ux - $lx) * ([$box yMax] - [$box yMin]) / double($dbu)}]
+    puts [format "lane %d strip end %.2f to %.2f um kept free, %.1f um from the last strap" $lane $lx $ux $gap]
+  }
+  return $kept_out
+}
+
 # ------------------------------------------------------------------
 # Loading
 # ------------------------------------------------------------------

@@ -224,6 +224,10 @@ set pipe_tree [ungated_clock_nets clk_pipe]
 set sram_lead      50
 set sram_tolerance 8
 set sram_buffer    BUFx12f_ASAP7_75t_L
+
+# The buffer stands west of the clock pin, clear of the strip end that
+# placement keeps free for the supply rails.
+set sram_buffer_offset 6.0
 set sram_tap_reach 60.0
 
 # Each SRAM gets a buffer of its own at its clock pin, fed from the
@@ -242,7 +246,7 @@ foreach sram $srams {
   set sram_net [odb::dbNet_create $block $net_name]
   $clock_pin connect $sram_net
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer] $buffer_name]
-  $buffer setLocation [expr {round($pin_x - 2.0 * $dbu)}] [expr {round($pin_y)}]
+  $buffer setLocation [expr {round($pin_x - $sram_buffer_offset * $dbu)}] [expr {round($pin_y)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm Y] connect $sram_net
   set buffer_input [$buffer findITerm A]

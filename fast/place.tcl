@@ -22,6 +22,7 @@ proc microns {value} {
 if {[widen_lane_strips $lane_area_share] > 0} {
   error "lanes hold more cell area than their ceiling"
 }
+block_strip_ends $strip_end_reach
 
 # ------------------------------------------------------------------
 # Global placement
@@ -34,7 +35,7 @@ global_placement -timing_driven -density $place_density
 # ------------------------------------------------------------------
 
 estimate_parasitics -placement
-buffer_ports
+buffer_ports -buffer_cell $data_port_buffer
 
 # ------------------------------------------------------------------
 # Remaining port buffers

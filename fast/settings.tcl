@@ -28,6 +28,7 @@ set grade_barred_cells  {*_ASAP7_75t_R HB*}
 set hold_cells          {HB*_ASAP7_75t_L HB*_ASAP7_75t_SL}
 
 set port_buffer         BUFx4f_ASAP7_75t_L
+set data_port_buffer    BUFx2_ASAP7_75t_L
 set clock_port_buffer   BUFx12f_ASAP7_75t_L
 
 # ------------------------------------------------------------------
@@ -35,3 +36,6 @@ set clock_port_buffer   BUFx12f_ASAP7_75t_L
 # ------------------------------------------------------------------
 
 set place_density       0.60
+
+# Reach of the rails from the last M5 strap inside a lane strip
+set strip_end_reach     3.5
