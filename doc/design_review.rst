@@ -117,6 +117,58 @@ R17    The ring had no defined place for a       serious   The ring frame and th
                                                            (section 8).
 =====  ========================================  ========  ========================================  ====================================
 
+The plan of the 1.25 GHz speed grade (TBE specification, section 13) was
+reviewed against its budgets in the same way, and each finding was checked
+against the timing of the released layout before the plan was fixed. The
+findings of that review are listed below, with the test or run that covers
+each.
+
+=====  ========================================  ========  ========================================  ====================================
+ID     Failing case                              Severity  Fix, or reason for none                   Covered by
+=====  ========================================  ========  ========================================  ====================================
+S1     The port budgets stay the same in         serious   Port groups listed with their released    placed and routed timing of each
+       absolute time, so every port path loses             slacks and causes. Port register          port group at SS and FF, reported by
+       the whole 141 ps, and the plan closed               branches at the mean arrival at both SS   the grade's placement and later
+       only register paths. In the released                and FF, so that input ports need no hold  stages, and the count of hold cells
+       layout after the kit update                         chains, port buffers and repeaters from   by kind of path
+       ``bus_in_data[282]`` has +65.9 ps at SS             BUF cells, and hold buffers in hold       (``make hold-cells``)
+       to its bus stage through about 260 ps of            repair only. The budgets stay those of
+       hold buffers, and ``wr_entry[4]`` +61.8             the slot (sections 13.3 to 13.5).
+       ps through about 200 ps, so at 800 ps
+       they fail by about 75 and 79 ps. The bus
+       stage's register is clocked 62 ps early
+       at SS and 38 ps late at FF, and its
+       chain is longer than that needs, with
+       +63.6 ps of hold slack left at FF.
+S2     The shortfall of the worst register path  minor     Restated, and every endpoint with less    endpoint slack histogram of the
+       was put at 120 ps, with the 28 ps setup             than 141 ps of slack in the released      grade's first placed run, reported
+       uncertainty counted twice. The released             layout is taken as a path to close        by its placement stage
+       slack of +47.6 ps already includes it,              (section 13.4).
+       so the shortfall is 141 - 47.6 = 93 ps
+       by sign-off's timing.
+S3     Only the RTL was kept apart. The period   serious   The grade has its own constraints,        release run rebuilding the released
+       and the lane strips also stand in the               design file, settings, synthesis script   DEFs with the SHA-256 of run
+       constraints, the crossing bounds, the               with its exclusions and build folder,     release-2
+       design file and the flow settings, which            and no input of a released stage changes
+       every released stage hashes, so widening            (section 13.2).
+       a lane strip for the grade would rerun
+       the baseline and both ECO rounds on a
+       new database.
+S4     The pins fix the lane pitch at 46.17 um,  minor     A cell-area ceiling for each lane, 60%    ``make fast-lane-area`` before
+       so a lane strip can widen only from 25              of its widened strip (1,294.6 um2 for a   placement, with its bad case, and
+       um to 27.29 um, 9%, while the strips                full strip), checked on the synthesized   the grade's placement stage, which
+       beside the interleave band already reach            netlist before placement (section 13.6).  stops when a lane is over
+       95% bin density after the kit update. An
+       800 ps netlist built without the banned
+       cells may not fit.
+S5     The limits held the slot by die area      minor     A ``[frozen]`` table in the grade's       sign-off check ``frozen`` of
+       alone. A die of 261.0 x 167.1 um passes             sign-off configuration against the        ``tbe-fast``
+       the goal of 43,600 to 43,630 um2, and               released baseline's final DEF, which
+       nothing held the grade's pins or pin                keeps the ports, pins, pin order,
+       order.                                              outline and the layers M8, V8 and M9
+                                                           (section 13.2).
+=====  ========================================  ========  ========================================  ====================================
+
 2. Runs
 =======
 

@@ -174,7 +174,58 @@ The pre-update result is kept as the baseline in the project's runs and is not
 part of the hand-off, and neither is the database after the first round
 (release 1.0), which make still builds as an intermediate.
 
-8. Known limits
+8. Speed grade 1.25 GHz
+=======================
+
+The ``tbe-fast`` grade runs ``clk_pipe`` at 1.25 GHz (800 ps) and drops into
+the same slot of the chip as the released block (TBE specification, section
+13). Its outline, pins, pin order, pin layers and M9 supply pins are the
+released ones, so the chip's floorplan, top grid and routing to the block do
+not depend on the grade that is fitted. The ports, their behaviour and the
+cycle figures are those of TBE ports and registers for both grades.
+
+The budgets of section 4 are unchanged in absolute time, so the pipes, the
+control plane and the traffic manager keep the same delays outside the block,
+and the chip delivers ``clk_pipe`` at 800 ps with the balance of section 5.
+The insertion delay of the grade's clock tree is given in its own timing
+model, and the chip's clock tree is balanced with the figure of the grade
+that is fitted. The ring clock and scan shift are unchanged.
+
+The grade draws more power than the released block, and its drop takes a
+larger share of the chip's budget. The figures are listed below, measured
+on the grade's layout (run fast-ir) against those of run signoff-eco-2.
+
+=====================  ================  ========================
+Figure                 Released          Grade
+=====================  ================  ========================
+Power at TT            90.6 mW           103.3 mW
+Static IR drop, VDD    12.1 mV (1.73%)   16.1 mV (2.30%)
+Static IR drop, VSS    11.9 mV (1.70%)   14.9 mV (2.13%)
+=====================  ================  ========================
+
+A top grid that serves either grade must leave the block the larger share.
+
+The grade's views are built from its own final database into
+``build/handoff_fast``, beside the released views in ``build/handoff``. They
+are listed below.
+
+===================  ==================================================================
+View                 Contents
+===================  ==================================================================
+Layout               GDS of the grade, standard cells and SRAMs merged
+Netlist              netlist of the grade, with scan chains and clock tree
+Abstract             block LEF, with the pins, outline and supply pins of the released
+                     block
+Timing model         Liberty timing model for the func mode at SS, TT and FF
+Parasitics           SPEF, extracted with the raised M1 to M7 capacitance of the kit
+                     update
+Constraints          SDC of the func mode (``clk_pipe`` at 800 ps) and of the shift
+                     mode
+Pin order            identical to the released pin order
+Scan chains          the grade's own 16 chains, stitched by location on its placement
+===================  ==================================================================
+
+9. Known limits
 ===============
 
 The limits below hold for every view.

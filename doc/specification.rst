@@ -21,7 +21,8 @@ tables.
 The block also carries the traffic manager's 544-bit cell bus west to east
 through two flop stages, and one node of the 32-bit configuration ring. It is
 one flat level (top module ``tbe``) in ASAP7, about 50,000 instances with eight
-``fakeram_256x128`` SRAMs, clocked at 1.0625 GHz.
+``fakeram_256x128`` SRAMs, clocked at 1.0625 GHz. A second speed grade at
+1.25 GHz takes the same slot of the chip (section 13).
 
 The ports, the link protocol as seen at the pins, the ring frame, the register
 map, error reporting and the outcome of each reset are specified in TBE ports
@@ -892,3 +893,276 @@ The own frozen check compares the second round's DEF with the baseline's and
 with the first round's, and the ECO's sign-off configuration keeps the
 baseline's final DEF as its frozen start, so that its figures count the whole
 update.
+
+13. Speed grade 1.25 GHz
+========================
+
+13.1 Grade
+----------
+
+A second speed grade of the block, level ``tbe-fast``, runs ``clk_pipe`` at
+1.25 GHz (800 ps). It takes the same slot of the chip as the released block, so
+its outline, pins, pin order and M9 supply straps are the released ones. The
+ring clock, scan shift, the clock uncertainty, the port budgets in absolute
+time, the SLVT limit, the IR-drop limit, the routing layers and the cycle
+figures of sections 3.4 and 4 are all unchanged. The grade differs from the
+released block in the items below.
+
+=========================  ==============================  ========================
+Item                       Released, ``tbe`` and           ``tbe-fast``
+                           ``tbe-eco``
+=========================  ==============================  ========================
+Pipe clock                 941 ps, 1.0625 GHz              800 ps, 1.25 GHz
+Crossing and reset bounds  941 ps                          800 ps
+Kit                        installed, update by ECO        updated from synthesis
+Lane strip                 25 um                           up to 27.29 um
+Constraints                ``constraints/``                ``fast/constraints/``
+Build folder               ``build/flow``, ``build/eco``,  ``build/fast``
+                           ``build/eco2``
+Hand-off folder            ``build/handoff``               ``build/handoff_fast``
+=========================  ==============================  ========================
+
+13.2 Inputs and slot
+--------------------
+
+The grade is a new implementation, not an ECO. Its inputs are kept apart from
+those of the released levels, because the period and the lane strips stand in
+the constraints, the crossing bounds, the design file and the flow settings,
+which every released stage hashes. The grade therefore has its own
+constraints in ``fast/constraints/`` (``func.sdc`` with ``clk_pipe`` at 800
+ps, ``shift.sdc``, and ``tbe_common.tcl`` with the crossing and reset bounds at
+one pipe period, 800 ps), its own design file ``fast/design.json``, settings in
+``fast/settings.tcl`` that are read after the released settings, a synthesis
+script of its own with the grade's exclusions, and the build folder
+``build/fast``. No input of a released stage changes, so a release run
+rebuilds the released DEFs with the SHA-256 of run release-2.
+
+The outline, the SRAM places, the pins and pin order and the power grid are
+made by the released floorplan, pin and grid scripts, unchanged, so the slot is
+the released one by construction. The sign-off configuration of the grade
+(``signoff/tbe_fast.toml``) also holds a ``[frozen]`` table against the final
+DEF of the released baseline. It keeps the ports, pins, pin order and outline,
+and the layers M8, V8 and M9, so a die of the right area but another shape
+fails sign-off.
+
+13.3 Cells
+----------
+
+The grade uses the updated kit from synthesis on. The banned cells of the wider
+reading (201 names, section 12.1) and every xp33 cell are barred in synthesis
+and in every layout step. Synthesis and the flow's estimates use the raised
+layer RC of section 12.2, and sign-off extracts with the raised rules at every
+corner. The other cell rules of the grade are listed below.
+
+======================  =============================================================
+Cells                   Rule
+======================  =============================================================
+LVT                     default flavour
+SLVT                    only where a path needs it, at most 32% of instances, with
+                        the leakage reported
+RVT                     barred; synthesis keeps the clock gate ``ICGx1``
+                        that ``tbe_clock_gate`` instantiates, and the tree
+                        stage makes every gate an LVT ``ICGx5``
+BUF                     data port buffers (``BUFx2``, LVT), other port
+                        buffers (``BUFx4f``, LVT), clock port buffers
+                        (``BUFx12f``, LVT) and repeaters
+HB1xp67 to HB4xp67      hold repair only, barred in every other step
+======================  =============================================================
+
+The hold buffers are barred outside hold repair because the released repair
+also used HB1xp67 as a repeater, where it is slow. Three of the six repeaters
+between the marker register and ``pipe4_marker_valid`` in the released layout
+are HB1xp67.
+
+13.4 Budgets
+------------
+
+The setup budgets at the slow corner follow from the 800 ps period as in
+section 11.1, with OCV of 5% on top. Every one is 141 ps shorter than at the
+released grade, except the ring port, whose clock is unchanged. Hold budgets do
+not depend on the period and stay as in section 11.1. The budgets are listed
+below.
+
+======================================  ===========================  ========  ==========================
+Path                                    Arithmetic                   Budget    Note
+======================================  ===========================  ========  ==========================
+Register to register                    800 - 28                     772 ps
+Pipe port to or from its register       800 - 380 - 28               392 ps    register at the edge
+Ingress port to or from its register    800 - 520 - 28               252 ps
+Bus port to or from its stage           800 - 470 - 28               302 ps
+Bus stage 1 to stage 2                  800 - 28                     772 ps    about 220 um of wire
+Record register to broadcast register   800 - 28                     772 ps
+Shadow-done flags to marker registers   800 - 28                     772 ps
+SRAM output to read register            800 - 28 - 240 + 50          582 ps    SRAM clock 50 ps early
+Register to SRAM input                  800 - 28 - 55 - 50           667 ps
+Ring port to or from its register       4,000 - 1,800 - 28           2,172 ps  unchanged
+Crossing between the domains            one pipe period              800 ps    maximum delay
+======================================  ===========================  ========  ==========================
+
+The slacks of the released layout after the kit update show what each path
+must gain. They are listed below for the worst path of each group, at SS in
+sign-off's timing (run signoff-eco-2), with the same slack less 141 ps as it
+would stand at 800 ps with nothing changed.
+
+=====================  ========  ===========  ==========================================================
+Path                   Slack     Less 141 ps  Cause
+=====================  ========  ===========  ==========================================================
+Register to register   +47.6 ps  -93.4 ps     tracker count paths
+Pipe port, output      +119 ps   -22 ps       marker register to ``pipe4_marker_valid`` through six
+                                              repeaters
+Pipe port, input       +187 ps   +46 ps
+Ingress port, input    +61.8 ps  -79.2 ps     ``wr_entry`` through about 200 ps of hold buffers
+Bus port, input        +65.9 ps  -75.1 ps     ``bus_in_data`` through about 260 ps of hold buffers
+Bus port, output       +164 ps   +23 ps
+=====================  ========  ===========  ==========================================================
+
+The worst register path must therefore gain about 93 ps by sign-off's timing.
+Every endpoint with less than 141 ps of slack in the released layout fails at
+800 ps unless it gains as well, so each of them is a path to close, not only
+the worst. Synthesis runs at the 800 ps clock, so that the tracker's counters
+and comparators are built for it rather than repaired after placement. The
+port paths gain nothing from that, and they are closed by the buffering of
+section 13.3 and the clock structure of section 13.5.
+
+13.5 Clock structure
+--------------------
+
+The ``clk_pipe`` tree keeps the structure of section 10.6, with the clock pin
+of each SRAM ahead of its lane. The SRAM clock buffer stands 6 um west of the
+clock pin, clear of the strip end of section 13.7, and the tap search then
+puts the pin 33 to 46 ps ahead at SS (run fast-ir). The grade adds the two
+rules below.
+Useful skew elsewhere is used only where a timing report shows that it pays.
+
+The branches of the port registers are placed at the mean register arrival at
+both SS and FF, so that the input ports need no hold chains. In the released
+layout the capture register of ``bus_in_data[282]`` is clocked 62 ps early at
+SS and 38 ps late at FF. Its input carries about 260 ps of hold buffers, and
+the path keeps +63.6 ps of hold slack at FF that it does not need.
+
+Clock gates are placed, and cloned where needed, so that the clock of a gate
+leads the register that launches its enable by at most about 65 ps. The lead
+is taken from the enable path. In the released layout the gates of the lane
+buffers have a tree of three buffer levels behind them and lead by about
+110 to 165 ps. Before the tree is built, the loads of each gate are split in
+halves along their wider spread until each group holds at most 12 loads
+within 15 um, each further group gets a copy of the gate on the same enable,
+and every gate is placed at the middle of its loads. Every gate is an LVT
+``ICGx5``, which drives its group directly with a clock slew under 48 ps at
+SS. The tree builder then builds the trees from the nets behind the clock
+port buffers only and balances the gated groups against the rest, so a gate
+leads its registers by its own delay alone, about 45 to 67 ps after routing.
+The 261 gates of the netlist become 1,380 in the layout of f36c78e.
+
+13.6 Lane strips
+----------------
+
+The SRAMs keep their released places, and the pins fix the lane pitch at
+207.75 / 4.5 = 46.17 um. A lane strip can therefore reach west from its SRAM to
+the halo of the next SRAM in its row, 27.29 um instead of the released 25 um.
+The strip stops at the 1.08 um halo of its own SRAM, so 26.21 um of that width
+holds cells. North strips run from 87.24 to 169.56 um and south strips from
+2.16 to 84.48 um (die coordinates). Lane 2's strip starts higher, above the
+commit region.
+
+A lane's synthesized cell area, with every flip-flop at its scan size, may take
+at most 60% of its widened strip. Placement spreads the cells to 60% density,
+and repair and the clock tree then add as much as a quarter to their area. The
+placement stage checks every lane against its ceiling before it places any
+cell, and stops when a lane is over. The ceiling of a full strip is derived
+below.
+
+======================  ==============================  ============
+Item                    Arithmetic                      Value
+======================  ==============================  ============
+Lane pitch              (249.750 - 25 - 17) / 4.5       46.17 um
+Strip reach             46.17 - 16.72 - 2 x 1.08        27.29 um
+Width holding cells     27.29 - 1.08                    26.21 um
+Strip height            169.56 - 87.24, 84.48 - 2.16    82.32 um
+Ceiling                 26.21 x 82.32 x 0.60            1,294.6 um2
+======================  ==============================  ============
+
+The synthesized lanes of the released netlist are about 1,018 um2 each, 79% of
+that ceiling. Lane 2's ceiling is lower, and the placement stage computes each
+ceiling from its own strip. The synthesized lanes of the grade are listed below
+against their ceilings (run fast-1).
+
+=======  ==================  ===========  ==============
+Lane     Strip (x, um)       Cells um2    Ceiling um2
+=======  ==================  ===========  ==============
+0        24.87 to 51.08      1,058.3      1,294.6
+1        71.04 to 97.25      1,058.6      1,294.6
+2        117.21 to 143.42    1,059.7      1,243.6
+3        163.38 to 189.59    1,059.6      1,294.6
+4        47.93 to 74.14      1,059.8      1,294.6
+5        94.10 to 120.31     1,059.6      1,294.6
+6        140.27 to 166.48    1,059.4      1,294.6
+7        186.44 to 212.65    1,059.0      1,294.6
+=======  ==================  ===========  ==============
+
+13.7 Power and IR drop
+----------------------
+
+The power rises with the clock. Scaled from the released figures of run
+signoff-eco-2, the plan expected about 12 mW more at TT and a drop of about
+2.0% at the worst VDD point. The measured standard-cell power is 35 mW
+against 26 mW released, because LVT replaces RVT, the 1,380 clock gates
+draw about 2.3 mW, and more repair buffers switch at the higher clock. The
+first layout failed the limit on VSS with 21.9 mV (3.12%), beside lane 3's
+SRAM at the interleave band.
+
+The rows of a lane strip end at the halo of the lane's SRAM, and the M5
+strap pair in that halo meets no rail. Where the last strap inside the strip
+stands more than 3.5 um from its end (lanes 0, 2, 3, 4, 6 and 7), the rest of
+the strip end is kept free by a soft placement blockage, so the logic is
+placed within 3.5 um of a strap. The figures of the grade are listed below
+(run fast-ir, layout of f36c78e).
+
+=====================  ================  ======================  ========================
+Figure                 Released          Grade, estimate         Grade, measured
+=====================  ================  ======================  ========================
+Power at TT            90.6 mW           about 103 mW            103.3 mW
+Static IR drop, VDD    12.1 mV (1.73%)   about 14.2 mV (2.0%)    16.1 mV (2.30%)
+Static IR drop, VSS    11.9 mV (1.70%)   --                      14.9 mV (2.13%)
+=====================  ================  ======================  ========================
+
+13.8 RTL and testbench
+----------------------
+
+The grade starts from the frozen RTL with ``OUTSTANDING_EPOCHS`` = 16, and the
+testbench is the released one, unchanged. The cycle figures therefore hold as
+released: 3.0 cycles per record, markers aligned, and a commit latency of 4
+cycles against the limit of 5.
+
+The RTL is changed only for a path that a placed or routed report shows cannot
+close in layout. Such a change keeps the cycle behaviour of every port, so the
+unchanged testbench passes. It is a patch that make applies to a copy of the
+RTL for the grade alone, and the released levels keep their netlists.
+
+13.9 Checks
+-----------
+
+The grade is signed off by its own configuration, ``signoff/tbe_fast.toml``,
+with the limits of the grade and the raised rules at every corner. The
+project's own checks run on its final netlist and layout as on the released
+levels, and each has a bad case that it must reject. They are listed below.
+
+==========================  ===========================  =============================================
+Check                       Target                       Passes when
+==========================  ===========================  =============================================
+Lane areas                  ``make fast-lane-area``      every lane within 60% of its widened strip
+Scan shift, reset, SLVT     ``make fast-own-checks``     16 chains shift, no unknown control output
+                                                         after reset, SLVT at most 32%
+Banned cells                ``make fast-own-checks``     no cell of the wider list
+Floorplan and flow          ``make fast-own-checks``     as for the released levels
+Hold cells                  ``make hold-cells``          reported by kind of path, not judged
+Equivalence                 ``make fast-own-checks``     placed netlist equal to the RTL, and final
+                                                         netlist equal to the placed one
+==========================  ===========================  =============================================
+
+The tree stage copies clock gates, and the equivalence checker finds no
+relation between the registers of the final netlist and the RTL once the
+gates are copied. The final netlist is therefore proved against the placed
+netlist, register by register, with the copies of a gate taken to power up
+alike, and the placed netlist is proved against the RTL.
+
