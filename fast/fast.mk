@@ -114,6 +114,18 @@ $(FAST_BUILD)/tbe_fast.gds: $(call fast_stamps,flow/gds_merge.py $(FAST_BUILD)/t
 	@tail -n 1 $(FAST_BUILD)/logs/gds.log
 
 # ------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------
+
+$(FAST_BUILD)/tbe_fast.png: $(call fast_stamps,flow/picture_final.tcl flow/kit.tcl $(FAST_BUILD)/tbe_fast.def)
+	QT_QPA_PLATFORM=offscreen $(FAST_ENV) PICTURE_DEF=$(FAST_BUILD)/tbe_fast.def PICTURE_PNG=$@ \
+	  $(PICTURE_TOOL) flow/picture_final.tcl > $(FAST_BUILD)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(FAST_BUILD)/logs/picture.log; exit 1; }
+	@test -s $@
+
+fast-picture: $(FAST_BUILD)/tbe_fast.png
+
+# ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
 
@@ -250,4 +262,4 @@ fast-gds: $(FAST_BUILD)/tbe_fast.gds
 
 .PHONY: fast-synth fast-place fast-cts fast-route fast-gds fast-test fast-flow-check fast-floorplan-check \
   fast-early-signoff fast-placed-equiv fast-handoff fast-own-checks fast-final-timing \
-  fast-lane-area fast-lane-area-bad
+  fast-lane-area fast-lane-area-bad fast-picture
