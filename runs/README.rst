@@ -16,8 +16,11 @@ cells and SRAMs. A dash marks a figure that the stage does not give. The file
 ``signoff.csv`` holds the main figures written by the
 sign-off command's ``--record``: those of the baseline from ``--only`` runs
 on the layout of run signoff-4, and those of the ECO (name ``tbe-eco``) from
-run signoff-eco-2, after the second round. ECO figures are taken with the
-raised M1 to M7 capacitance.
+run signoff-eco-2, after the second round, and those of the 1.25 GHz grade
+(name ``tbe-fast``) from run signoff-fast-3. ECO and grade figures are taken
+with the raised M1 to M7 capacitance. The grade's flow figures are the
+flow's own on the router's extraction, and its sign-off figures those of the
+sign-off run.
 
 ==================  ========  =================  =========  =========  ========  ========  =========  ========  ================================
 Run                 Commit    Stage reached      WNS (ps)   TNS (ps)   Hold      Overflow  DRC        Area um2  Record
@@ -42,4 +45,10 @@ release-1           666a757   release sign-off   +60.1      0          +12.4    
 eco-2               237b26a   ECO to GDS         +34.0      0          +12.7     0         0          24,073    `Second ECO round <eco_2.rst>`_
 signoff-eco-2       237b26a   sign-off           +47.6      0          +12.5     0         0          24,073    `Round two sign-off <signoff_eco_2.rst>`_
 release-2           d5df834   release sign-off   +47.6      0          +12.5     0         0          24,073    `Release 1.1 <release_2.rst>`_
+fast-1              40db00b   GDS (grade)        -0.2       -0.3       +9.3      0         0          --        `First grade layout <fast_1.rst>`_
+fast-2              e220b5e   GDS (grade)        +6.2       0          +10.0     0         0          22,918    `Grade clock gates <fast_2.rst>`_
+signoff-fast-2      e220b5e   sign-off, ir fail  +16.1      0          +9.2      0         0          22,918    `Grade IR drop <fast_ir.rst>`_
+fast-timing         e220b5e   final timing       +16.2      0          +9.1      --        --         --        `Grade flow timing <fast_timing.rst>`_
+fast-ir             f36c78e   power and ir       +0.4       0          +10.0     0         0          22,896    `Grade IR drop <fast_ir.rst>`_
+signoff-fast-3      f36c78e   sign-off           +11.7      0          +8.8      0         0          22,896    `Grade sign-off <signoff_fast_3.rst>`_
 ==================  ========  =================  =========  =========  ========  ========  =========  ========  ================================

@@ -37,3 +37,22 @@ tbe-eco,setup_slack_ns,0.047571
 tbe-eco,synth_cells,50067
 tbe-eco,timed_endpoints,70874
 tbe-eco,wire_length_um,814703
+tbe-fast,bench_commit_latency_cycles,4
+tbe-fast,bench_cycles_per_record,3
+tbe-fast,bench_cycles_per_record_drain30,3.663
+tbe-fast,bench_cycles_per_record_n1,9
+tbe-fast,bench_cycles_per_record_n4,3.75
+tbe-fast,bench_cycles_per_record_n7,3
+tbe-fast,cell_area_um2,11436.3
+tbe-fast,core_area_um2,41808.2
+tbe-fast,die_area_um2,43628.9
+tbe-fast,excepted_endpoints,280
+tbe-fast,exceptions,10
+tbe-fast,hold_slack_ns,0.008818
+tbe-fast,max_delays_ns,0.8
+tbe-fast,period_ns,0.8
+tbe-fast,power_mw,103.282
+tbe-fast,setup_slack_ns,0.011714
+tbe-fast,synth_cells,53570
+tbe-fast,timed_endpoints,73112
+tbe-fast,wire_length_um,920109
