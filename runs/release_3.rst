@@ -2,9 +2,9 @@
 .. release_3.rst    release run of three configurations, release 1.2
 .. ------------------------------------------------------------------
 
-=================================================
-Run release-3: release 1.2 sign-off, not ended
-=================================================
+=========================================
+Run release-3: release 1.2 sign-off
+=========================================
 
 1. Purpose
 ==========
@@ -18,12 +18,7 @@ for each sign-off run. It rebuilt the baseline, both ECO rounds and the
 the own checks on the three final netlists. ``make handoff`` followed in
 the same checkout.
 
-The run had not ended when this record was written, about 2 h 50 min
-after the sign-off runs began. With three sign-off runs and their gate-level
-and mutant benches on 15 cores, each check took about twice as long as in
-run release-2. The checks that had ended are listed below; the rest had not
-given a verdict, so release 1.2 is not signed off and not tagged.
-``make handoff`` was not run.
+``make handoff`` was not run in this checkout.
 
 2. Results
 ==========
@@ -40,106 +35,59 @@ DEF                            SHA-256
 ``build/fast/tbe_fast.def``    ``5c3a79c75c92583916ba7353791c3374235da1539940c04f6b97cbebedacd8a4``
 =============================  ====================================================================
 
-Each check that had ended had passed. The table below lists the checks
-that had ended by level, with the time since the run began.
+Every check passed and the target ended with exit 0. The lines below are
+excerpts of the three sign-off logs and of the own checks; every other
+check of each run passed as well.
 
 .. code-block:: text
 
-   tbe
-   N/A   frozen       the configuration freezes nothing
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         3 of 3 items passed, 0 s
-   N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 89 s
-   PASS  design       14 of 14 items passed, 94 s
-   PASS  size         2 of 2 items passed, 100 s
-   PASS  structure    6 of 6 items passed, 127 s
-   PASS  grid         7 of 7 items passed, 161 s
-   PASS  lvs          7 of 7 items passed, 575 s
-   PASS  equiv        6 of 6 items passed, 1184 s
-   PASS  electrical   13 of 13 items passed, 1222 s
-   PASS  parasitics   3 of 3 items passed, 1222 s
-   PASS  slack        36 of 36 items passed, 1226 s
-   PASS  corners      11 of 11 items passed, 1227 s
-   PASS  crossings    7 of 7 items passed, 1435 s
-   PASS  macros       7 of 7 items passed, 2270 s
-   PASS  rtl          7 of 7 items passed, 2887 s
-   PASS  routing      5 of 5 items passed, 2905 s
-   PASS  bench        16 of 16 items passed, 3174 s
-   PASS  coverage     3 of 3 items passed, 3177 s
-   PASS  power        4 of 4 items passed, 3433 s
-   PASS  ir           2 of 2 items passed, 3822 s
-   PASS  gatesim      24 of 24 items passed, 8691 s
-   PASS  exceptions   3 of 3 items passed, 8773 s
-   PASS  clocks       16 of 16 items passed, 8774 s
-   PASS  constrained  19 of 19 items passed, 8774 s
-   PASS  sdc          21 of 21 items passed, 8777 s
+   PASS  gatesim      24 of 24 items passed, 8691 s   (tbe)
+   PASS  drc          3 of 3 items passed, 9409 s   (tbe)
+   PASS  mutants      2 of 2 items passed, 9496 s   (tbe)
+   PASS  record       21 of 21 items passed, 0 s   (tbe)
+   SIGNOFF PASS tbe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 620 s   (tbe-eco)
+   PASS  gatesim      24 of 24 items passed, 8037 s   (tbe-eco)
+   PASS  drc          3 of 3 items passed, 8880 s   (tbe-eco)
+   PASS  mutants      2 of 2 items passed, 9110 s   (tbe-eco)
+   PASS  record       21 of 21 items passed, 0 s   (tbe-eco)
+   SIGNOFF PASS tbe-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 493 s   (tbe-fast)
+   PASS  gatesim      24 of 24 items passed, 9258 s   (tbe-fast)
+   PASS  drc          3 of 3 items passed, 9362 s   (tbe-fast)
+   PASS  mutants      2 of 2 items passed, 9571 s   (tbe-fast)
+   PASS  record       21 of 21 items passed, 0 s   (tbe-fast)
+   SIGNOFF PASS tbe-fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SCAN SHIFT PASS: 16 chains, 1356 cycles, 259952 flop contents     (all three netlists)
+   RESET XCHECK PASS                                                 (all three netlists)
+   SLVT PASS: 5.34 % of instances, limit 32.0 %                      (baseline)
+   SLVT PASS: 4.50 % of instances, limit 32.0 %                      (post-ECO)
+   SLVT PASS: 9.78 % of instances, limit 32.0 %                      (tbe-fast)
+   BANNED PASS: no banned instance among 198830 in build/eco2/eco_final.netlist.v
+   BANNED PASS: no banned instance among 193997 in build/fast/9_final.netlist.v
+   FROZEN PASS: build/eco2/tbe_eco.def keeps ... of build/flow/tbe_final.def
+   FROZEN PASS: build/eco2/tbe_eco.def keeps ... of build/eco/tbe_eco.def
+   flow_check: 43 passed, 0 failed                                   (tbe-fast)
+   floorplan_check: 130 passed, 0 failed                             (tbe-fast)
+   HOLD CELLS REPORT: 1423 of 4638 HB cells on input-port paths      (tbe-fast)
+   Verdict: EQUIVALENT (exit 0)   post-ECO netlist against the RTL
+   Verdict: EQUIVALENT (exit 0)   grade's placed netlist against the RTL
+   Verdict: EQUIVALENT (exit 0)   grade's final netlist against its placed one
+   fast own checks: passed
+   exit 0
 
-   tbe-eco
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         2 of 2 items passed, 0 s
-   N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 131 s
-   PASS  size         2 of 2 items passed, 157 s
-   PASS  design       14 of 14 items passed, 162 s
-   PASS  grid         7 of 7 items passed, 190 s
-   PASS  structure    6 of 6 items passed, 195 s
-   PASS  crossings    7 of 7 items passed, 451 s
-   PASS  macros       7 of 7 items passed, 524 s
-   PASS  equiv        6 of 6 items passed, 544 s
-   PASS  frozen       7 of 7 items passed, 620 s
-   PASS  lvs          7 of 7 items passed, 790 s
-   PASS  electrical   13 of 13 items passed, 1317 s
-   PASS  parasitics   3 of 3 items passed, 1321 s
-   PASS  slack        36 of 36 items passed, 1327 s
-   PASS  corners      14 of 14 items passed, 1327 s
-   PASS  bench        16 of 16 items passed, 2149 s
-   PASS  power        4 of 4 items passed, 2153 s
-   PASS  coverage     3 of 3 items passed, 2602 s
-   PASS  ir           2 of 2 items passed, 2932 s
-   PASS  rtl          7 of 7 items passed, 2997 s
-   PASS  routing      5 of 5 items passed, 3462 s
-   PASS  gatesim      24 of 24 items passed, 8037 s
-   PASS  drc          3 of 3 items passed, 8880 s
-
-   tbe-fast
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         3 of 3 items passed, 0 s
-   N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 129 s
-   PASS  size         2 of 2 items passed, 156 s
-   PASS  design       14 of 14 items passed, 168 s
-   PASS  structure    6 of 6 items passed, 187 s
-   PASS  grid         7 of 7 items passed, 188 s
-   PASS  frozen       7 of 7 items passed, 493 s
-   PASS  lvs          7 of 7 items passed, 663 s
-   PASS  macros       7 of 7 items passed, 823 s
-   PASS  equiv        6 of 6 items passed, 841 s
-   PASS  crossings    7 of 7 items passed, 870 s
-   PASS  bench        16 of 16 items passed, 1851 s
-   PASS  power        4 of 4 items passed, 2077 s
-   PASS  coverage     3 of 3 items passed, 2082 s
-   PASS  parasitics   3 of 3 items passed, 2364 s
-   PASS  electrical   13 of 13 items passed, 2364 s
-   PASS  corners      14 of 14 items passed, 2372 s
-   PASS  slack        36 of 36 items passed, 2372 s
-   PASS  ir           2 of 2 items passed, 2406 s
-   PASS  rtl          7 of 7 items passed, 2577 s
-   PASS  routing      5 of 5 items passed, 2986 s
-   PASS  exceptions   3 of 3 items passed, 8798 s
-   PASS  constrained  19 of 19 items passed, 8799 s
-   PASS  clocks       16 of 16 items passed, 8799 s
-   PASS  sdc          21 of 21 items passed, 8803 s
-
+The grade's equivalence bad case, a final netlist with one inverter turned
+into a buffer, was rejected in the same run (INCONCLUSIVE, exit 2). The
+record check found every figure of each level within its bound of
+``runs/signoff.csv``, so the main figures are those of runs signoff-4,
+signoff-eco-2 and signoff-fast-3 as the README lists them.
 
 3. Time
 =======
 
-The rebuild of the four layouts took 16 minutes with three stages at a
-time (``make -j3``). The sign-off runs then began together; by 8,880 s the
-gate-level runs had ended for ``tbe`` and ``tbe-eco``, and DRC for
-``tbe-eco``. Not ended: DRC of ``tbe`` and ``tbe-fast``, the gate-level
-runs of ``tbe-fast``, the constraint checks of ``tbe-eco``, the mutant runs
-of the release bars and the record check on all three, and after them the
-own checks. The next release run should sign off one level at a time or
-give each run more cores.
+The whole target took 185 minutes: 16 for the rebuild of the four layouts
+with three stages at a time (``make -j3``), about 160 for the three sign-off
+runs side by side, and the own checks after them. With three runs and their
+gate-level and mutant benches on 15 cores, each check took up to twice as
+long as in run release-2; the mutant runs of ``tbe-fast`` were the last to
+end.
