@@ -15,10 +15,11 @@ for each sign-off run. It rebuilt the baseline, both ECO rounds and the
 1.25 GHz grade from the committed files, three stages at a time, signed off
 ``signoff/tbe.toml``, ``signoff/tbe_eco.toml`` and
 ``signoff/tbe_fast.toml`` side by side with the release bars, and then ran
-the own checks on the three final netlists. ``make handoff`` followed in
-the same checkout.
+the own checks on the three final netlists.
 
-``make handoff`` was not run in this checkout.
+``make handoff`` was not run in this checkout. The grade's hand-off views
+had been built by ``make handoff`` earlier, in the working build, from the
+same layout (the grade's DEF with the SHA-256 listed below).
 
 2. Results
 ==========
