@@ -448,13 +448,27 @@ def table(title, rows, columns, counts):
     print()
 
 
+# Each limit gives its own verdict line, and either one fails the run.
+def verdict(count, summary, limit):
+    if limit is None:
+        print("HOLD CELLS REPORT: " + summary)
+        return True
+    passed = count <= limit
+    print("HOLD CELLS %s: %s, limit %d" % ("PASS" if passed else "FAIL", summary, limit))
+    return passed
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
 parser.add_argument("--max-on-ports", type=int, metavar="N",
                     help="fail when more than N HB cells sit on input-port paths")
+parser.add_argument("--max-outside-repair", type=int, metavar="N",
+                    help="fail when more than N HB cells are not named by hold repair")
 args = parser.parse_args()
 if args.max_on_ports is not None and args.max_on_ports < 0:
     stop("--max-on-ports must not be negative")
+if args.max_outside_repair is not None and args.max_outside_repair < 0:
+    stop("--max-outside-repair must not be negative")
 
 module = read_netlist(args.netlist)
 graph = Graph(module, args.netlist)
@@ -486,14 +500,18 @@ for number, (master, name, pins) in enumerate(module.instances):
 hold_cells = sum(by_kind.values())
 on_ports = sum(count for (kind, _), count in by_kind.items() if kind == "input port")
 roles = [title for title, _ in ROLES] + [OTHER_ROLE]
+outside_roles = [title for title in roles if title != "hold"]
+outside_repair = sum(count for (title, _), count in by_role.items() if title != "hold")
 
 print("netlist      %s, module %s" % (args.netlist, module.name))
 print("instances    %d, of them %d HB cells" % (len(module.instances), hold_cells))
+print("outside      %d HB cells not named by hold repair" % outside_repair)
 print()
 table("Kind of path", KINDS, HOLD_FAMILIES, by_kind)
 table("Name role", roles, HOLD_FAMILIES, by_role)
 table("Name role", roles, KINDS, by_role_kind)
 table("Hold repair", KINDS, ("HB cells", "BUF cells", "other cells"), by_repair_kind)
+table("Outside repair", outside_roles, HOLD_FAMILIES, by_role)
 for prefix, count in sorted(other_prefixes.items()):
     print("%-18s%-48s%10d" % (OTHER_ROLE, "prefix " + prefix, count))
 for master, count in sorted(hold_named_others.items()):
@@ -501,11 +519,8 @@ for master, count in sorted(hold_named_others.items()):
 if other_prefixes or hold_named_others:
     print()
 
-summary = "%d of %d HB cells on input-port paths in %s" % (on_ports, hold_cells, args.netlist)
-if args.max_on_ports is None:
-    print("HOLD CELLS REPORT: " + summary)
-    sys.exit(0)
-if on_ports > args.max_on_ports:
-    print("HOLD CELLS FAIL: %s, limit %d" % (summary, args.max_on_ports))
-    sys.exit(1)
-print("HOLD CELLS PASS: %s, limit %d" % (summary, args.max_on_ports))
+ports_summary = "%d of %d HB cells on input-port paths in %s" % (on_ports, hold_cells, args.netlist)
+outside_summary = "%d of %d HB cells outside hold repair in %s" % (outside_repair, hold_cells, args.netlist)
+passed = verdict(on_ports, ports_summary, args.max_on_ports)
+passed = verdict(outside_repair, outside_summary, args.max_outside_repair) and passed
+sys.exit(0 if passed else 1)
