@@ -20,7 +20,11 @@ include eco/kit.mk
 include eco/eco.mk
 include checks/eco_checks.mk
 include checks/hold_cells.mk
+include checks/spare_check.mk
+include checks/port_clocks.mk
 include fast/fast.mk
+include eco3/eco3.mk
+include tools/eco3.mk
 
 .PHONY: help
 
