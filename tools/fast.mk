@@ -71,9 +71,8 @@ fast-equiv: $(FAST_EQUIV_NETLIST) $(FAST_SYNTH_DIR)/tbe.v
 
 # The tree stage copies clock gates, and a proof of the final netlist
 # against the RTL with free registers finds no relation between them. The
-# final netlist is therefore proved against the placed one, register by
-# register with the copies allowed, and the placed one against the RTL
-# by fast-equiv.
+# final netlist is therefore proved against the placed one, with free
+# registers, and the placed one against the RTL by fast-equiv.
 FAST_EQUIV_PLACED ?= $(FAST_BUILD)/6_place.netlist.v
 FAST_EQUIV_FINAL  ?= $(FAST_BUILD)/9_final.netlist.v
 FAST_LAYOUT_EQUIV_DIR ?= $(FAST_BUILD)/equiv_layout
@@ -93,18 +92,19 @@ fast-equiv-layout: $(FAST_EQUIV_PLACED) $(FAST_EQUIV_FINAL)
 	@cd $$(realpath $(FAST_LAYOUT_EQUIV_DIR)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep -h 'Verdict' eqcheck.out || tail -n 20 eqcheck.out; exit $$status
 
-# The first inverter of the final netlist turned into a buffer must not
-# pass. The checker ends such a run as inconclusive (exit 2), with the
-# gate copies left unpaired, or as not equivalent (exit 1).
+# The first inverter of the final netlist, the QN inverter behind
+# pipe7_wr_opcode[3], turned into a buffer must give a counterexample
+# (exit 1). A pass or an undecided proof (exit 2) fails this case.
 FAST_EQUIV_BAD_DIR ?= $(FAST_BUILD)/equiv_layout_bad
 
 fast-equiv-layout-bad: $(FAST_EQUIV_PLACED) $(FAST_EQUIV_FINAL)
 	@mkdir -p $(FAST_EQUIV_BAD_DIR)
 	awk '!done && /^ *INVx[0-9]+_ASAP7_75t_[A-Z]+ / {sub(/INVx[0-9]+_ASAP7_75t_[A-Z]+/, "BUFx2_ASAP7_75t_L"); done = 1} {print}' \
 	  $(FAST_EQUIV_FINAL) > $(FAST_EQUIV_BAD_DIR)/inverter_as_buffer.v
-	@if $(MAKE) --no-print-directory fast-equiv-layout FAST_EQUIV_FINAL=$(FAST_EQUIV_BAD_DIR)/inverter_as_buffer.v \
-	  FAST_LAYOUT_EQUIV_DIR=$(FAST_EQUIV_BAD_DIR)/job > $(FAST_EQUIV_BAD_DIR)/equiv.log 2>&1; then \
-	  echo "layout equivalence passed a netlist with an inverter turned into a buffer"; exit 1; fi
-	@grep -h -E 'Verdict: (NOT EQUIVALENT \(exit 1\)|INCONCLUSIVE \(exit 2\))' $(FAST_EQUIV_BAD_DIR)/job/eqcheck.out | cut -c1-120
+	@$(MAKE) --no-print-directory fast-equiv-layout FAST_EQUIV_FINAL=$(FAST_EQUIV_BAD_DIR)/inverter_as_buffer.v \
+	  FAST_LAYOUT_EQUIV_DIR=$(FAST_EQUIV_BAD_DIR)/job > $(FAST_EQUIV_BAD_DIR)/equiv.log 2>&1; \
+	  grep -h 'Verdict' $(FAST_EQUIV_BAD_DIR)/job/eqcheck.out | cut -c1-120; \
+	  grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(FAST_EQUIV_BAD_DIR)/job/eqcheck.out \
+	    || { echo "an inverter turned into a buffer gave no counterexample"; exit 1; }
 
 .PHONY: fast-equiv fast-equiv-layout fast-equiv-layout-bad
