@@ -41,7 +41,8 @@ CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 FLOW_CHECK_ENV = $(FLOW_ENV) PLACED_DEF=$(PLACED_DEF) FLOW_LOGS=$(FLOW_BUILD)/logs
 
 test: ci-signoff flow-check flow-check-bad placed-equiv early-signoff floorplan-check floorplan-check-bad \
-      eco-kit-doc-check eco-kit-doc-check-bad banned-count-bad banned-count-wide-bad hold-cells-bad fast-test
+      eco-kit-doc-check eco-kit-doc-check-bad banned-count-bad banned-count-wide-bad hold-cells-bad spare-check-bad \
+      fast-test
 	@echo "test: passed"
 
 ci-signoff:
@@ -93,11 +94,12 @@ SIGNOFF_OUT      := $(BUILD)/signoff/tbe
 ECO_SIGNOFF_OUT  := $(BUILD)/signoff/tbe_eco
 FAST_SIGNOFF_OUT := $(BUILD)/signoff/tbe_fast
 FINAL_NETLIST    := $(FLOW_BUILD)/9_final.netlist.v
-ECO_NETLIST      := $(ECO2_BUILD)/eco_final.netlist.v
+ECO_NETLIST      := $(ECO3_BUILD)/eco_final.netlist.v
 FAST_FINAL_NETLIST := $(FAST_BUILD)/9_final.netlist.v
 
 BASELINE_VIEWS := $(FLOW_BUILD)/tbe_final.def $(FLOW_BUILD)/tbe_final.gds $(FINAL_NETLIST)
-ECO_FINAL      := $(ECO2_BUILD)/tbe_eco.def $(ECO2_BUILD)/tbe_eco.gds $(ECO_NETLIST) $(ECO_VIEWS) $(ECO2_VIEWS)
+ECO_FINAL      := $(ECO3_BUILD)/tbe_eco.def $(ECO3_BUILD)/tbe_eco.gds $(ECO_NETLIST) $(ECO3_BUILD)/tbe_eco.spef \
+                  $(ECO2_BUILD)/tbe_eco.def $(ECO_VIEWS) $(ECO2_VIEWS)
 FAST_FINAL     := $(FAST_BUILD)/tbe_fast.def $(FAST_BUILD)/tbe_fast.gds $(FAST_FINAL_NETLIST) $(FAST_BUILD)/6_place.odb
 
 # $(call signoff_run,CONFIGURATION,OUT)
@@ -119,22 +121,27 @@ signoff: $(BASELINE_VIEWS) $(ECO_FINAL) $(FAST_FINAL)
 	@tail -n 40 $(SIGNOFF_OUT).log; tail -n 40 $(ECO_SIGNOFF_OUT).log; tail -n 40 $(FAST_SIGNOFF_OUT).log
 	@failed=0; \
 	$(call own_checks_run,$(FINAL_NETLIST),$(FLOW_BUILD)/tbe_final.def,$(BUILD)/signoff/own_baseline.log) || failed=1; \
-	$(call own_checks_run,$(ECO_NETLIST),$(ECO2_BUILD)/tbe_eco.def,$(BUILD)/signoff/own_eco.log) || failed=1; \
+	$(call own_checks_run,$(ECO_NETLIST),$(ECO3_BUILD)/tbe_eco.def,$(BUILD)/signoff/own_eco.log) || failed=1; \
 	$(MAKE) --no-print-directory banned-count-wide BANNED_NETLIST=$(ECO_NETLIST) > $(BUILD)/signoff/banned_eco.log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory frozen-check > $(BUILD)/signoff/frozen_eco.log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory frozen-check-round > $(BUILD)/signoff/frozen_round.log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory eco-equiv > $(BUILD)/signoff/equiv_eco.log 2>&1 || failed=1; \
+	$(MAKE) --no-print-directory hold-cells HOLD_NETLIST=$(ECO_NETLIST) HOLD_MAX_ON_PORTS=1400 \
+	  HOLD_MAX_OUTSIDE_REPAIR=0 > $(BUILD)/signoff/hold_eco.log 2>&1 || failed=1; \
+	$(MAKE) --no-print-directory port-clocks > $(BUILD)/signoff/port_clocks_eco.log 2>&1 || failed=1; \
+	$(MAKE) --no-print-directory spare-check > $(BUILD)/signoff/spare_eco.log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory fast-own-checks > $(BUILD)/signoff/own_fast.log 2>&1 || failed=1; \
-	grep -h -E '^(SCAN SHIFT|RESET XCHECK|SLVT|BANNED|FROZEN|HOLD CELLS) |Verdict|^fast|passed,|^FAIL' \
+	grep -h -E '^(SCAN SHIFT|RESET XCHECK|SLVT|BANNED|FROZEN|HOLD CELLS|PORT CLOCKS|SPARE) |Verdict|^fast|passed,|^FAIL' \
 	  $(BUILD)/signoff/own_baseline.log $(BUILD)/signoff/own_eco.log $(BUILD)/signoff/banned_eco.log \
 	  $(BUILD)/signoff/frozen_eco.log $(BUILD)/signoff/frozen_round.log $(BUILD)/signoff/equiv_eco.log \
+	  $(BUILD)/signoff/hold_eco.log $(BUILD)/signoff/port_clocks_eco.log $(BUILD)/signoff/spare_eco.log \
 	  $(BUILD)/signoff/own_fast.log; \
 	exit $$(( $$(cat $(SIGNOFF_OUT).status) | $$(cat $(ECO_SIGNOFF_OUT).status) | \
 	          $$(cat $(FAST_SIGNOFF_OUT).status) | failed ))
 
 # The post-ECO netlist against the RTL
 eco-equiv: $(ECO_NETLIST)
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_DIR=$(ECO2_BUILD)/equiv
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_DIR=$(ECO3_BUILD)/equiv
 
 # Bad cases of the ECO's own checks, on the routed baseline
 eco-checks-bad: banned-count-bad banned-count-wide-bad frozen-check-bad rc-check-bad eco-kit-doc-check-bad

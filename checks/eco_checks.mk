@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 FROZEN_START ?= $(FLOW_BUILD)/tbe_final.def
-FROZEN_FINAL ?= $(BUILD)/eco2/tbe_eco.def
+FROZEN_FINAL ?= $(BUILD)/eco3/tbe_eco.def
 FROZEN_BUILD ?= $(BUILD)/checks/frozen
 
 # ==================================================================
@@ -37,10 +37,10 @@ frozen-check-bad: checks/frozen_check.tcl tests/cases/frozen_moved_objects.sed
 	  $(FROZEN_BUILD)/bad/frozen_check.log
 	@grep '^FROZEN FAIL: 3 differences' $(FROZEN_BUILD)/bad/frozen_check.log
 
-# The second round against the first round's final DEF, which release
-# 1.0 signed off
+# The recovery round against round 2's final DEF, which release 1.1
+# signed off
 frozen-check-round:
-	@$(MAKE) --no-print-directory frozen-check FROZEN_START=$(BUILD)/eco/tbe_eco.def \
+	@$(MAKE) --no-print-directory frozen-check FROZEN_START=$(BUILD)/eco2/tbe_eco.def \
 	  FROZEN_BUILD=$(BUILD)/checks/frozen_round
 
 .PHONY: frozen-check frozen-check-bad frozen-check-round

@@ -117,3 +117,62 @@ proc report_cell_area {stage} {
     [dict get $count SL] [expr {100.0 * [dict get $count SL] / [tcl::mathop::+ {*}[dict values $count]]}] \
     [llength [hb_outside_repair]]]
 }
+
+# Clock arrival of the port registers against the mean of all registers
+# of their clock, at both corners
+proc report_port_clocks {stage} {
+  foreach clock {clk_pipe clk_ring} {
+    set pins [register_clock_pins $clock]
+    foreach corner $::corners {
+      set arrivals {}
+      foreach pin $pins {
+        set arrival [mean_arrival $pin $corner]
+        if {$arrival ne ""} {
+          lappend arrivals $arrival
+        }
+      }
+      set mean($clock,$corner) [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+  }
+  foreach {group clock} {pipe* clk_pipe wr_* clk_pipe bus_in_* clk_pipe bus_out_* clk_pipe ring_* clk_ring} {
+    foreach direction {input output} {
+      set ports [get_ports -quiet -filter "direction == $direction" $group]
+      if {![llength $ports]} {
+        continue
+      }
+      if {$direction eq "input"} {
+        set ends [get_fanout -from $ports -endpoints_only]
+      } else {
+        set ends [get_fanin -to $ports -startpoints_only]
+      }
+      set clock_pins {}
+      foreach pin $ends {
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set clock_pin [get_pins -quiet [get_full_name [get_property $pin instance]]/CLK]
+        if {[llength $clock_pin]} {
+          lappend clock_pins $clock_pin
+        }
+      }
+      set clock_pins [lsort -unique $clock_pins]
+      set line [format "%-8s %-9s %-6s %5d registers" $stage $group $direction [llength $clock_pins]]
+      foreach corner $::corners {
+        set offsets {}
+        foreach pin $clock_pins {
+          set arrival [mean_arrival $pin $corner]
+          if {$arrival ne ""} {
+            lappend offsets [expr {$arrival - $mean($clock,$corner)}]
+          }
+        }
+        if {![llength $offsets]} {
+          append line "  $corner none"
+          continue
+        }
+        append line [format "  %s %+6.1f to %+6.1f" $corner \
+          [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+      }
+      puts $line
+    }
+  }
+}

@@ -35,3 +35,41 @@ set port_load           4.0
 # a replaced tree cell may lose against the HB cell it replaces
 set tree_stages_max     3
 set tree_tolerance      4.0
+
+# ------------------------------------------------------------------
+# Port registers and hold chains
+# ------------------------------------------------------------------
+
+# Hold slack at FF, in ps on placed wires, that a path from an input
+# port must keep once a hold cell is taken out of it, and the most
+# passes of removal
+set hold_chain_margin   15.0
+set hold_chain_passes   6
+
+# ------------------------------------------------------------------
+# Recovery
+# ------------------------------------------------------------------
+
+# Share of the paths with spare slack that give it up, in percent, and
+# the setup slack at SS on placed wires that the recovery keeps, in ps
+set recover_share        100
+set recover_setup_margin 45.0
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# Side of the square tiles, in um, that each hold one spare group
+set spare_tile          20.0
+
+# Distance in um that the legalizer may move a cell aside where a tile
+# is too full for its group
+set spare_displacement  5
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+# Setup aim on the router's extraction of raised wires, in ps at SS,
+# which reads slower than the sign-off extraction
+set repair_setup_margin 30.0

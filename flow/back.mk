@@ -67,15 +67,18 @@ final-timing: $(FLOW_BUILD)/reports/timing_slow.txt $(FLOW_BUILD)/reports/timing
 # Hand-off views
 # ------------------------------------------------------------------
 
-# The views come from the database after the ECO's second round, timed
-# on the raised rules.
+# The views come from the database of the recovery round, the third of
+# the kit-update ECO, timed on the raised rules. make handoff-round2
+# builds those of release 1.1's database into a folder of their own.
 ECO_BUILD      ?= $(BUILD)/eco
 ECO2_BUILD     ?= $(BUILD)/eco2
+ECO3_BUILD     ?= $(BUILD)/eco3
 ECO_KIT        ?= $(ECO_BUILD)/kit
+HANDOFF_ROUND  ?= $(ECO3_BUILD)
 HANDOFF_DIR    ?= $(BUILD)/handoff
-HANDOFF_SOURCE ?= $(ECO2_BUILD)/eco_final.odb
-HANDOFF_GDS    ?= $(ECO2_BUILD)/tbe_eco.gds
-HANDOFF_SPEF   ?= $(ECO2_BUILD)/tbe_eco.spef
+HANDOFF_SOURCE ?= $(HANDOFF_ROUND)/eco_final.odb
+HANDOFF_GDS    ?= $(HANDOFF_ROUND)/tbe_eco.gds
+HANDOFF_SPEF   ?= $(HANDOFF_ROUND)/tbe_eco.spef
 HANDOFF_RULES  ?= $(ECO_KIT)/rcx_raised.rules
 HANDOFF_STAMPS := $(call flow_stamps,flow/handoff.tcl $(BACK_COMMON) $(HANDOFF_SOURCE) \
                     $(HANDOFF_RULES) $(FUNC_SDC) $(SHIFT_SDC))
@@ -129,10 +132,15 @@ finish: $(FLOW_BUILD)/9_final.odb
 
 gds: $(FLOW_BUILD)/tbe_final.gds
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODELS) $(HANDOFF_SPEFS) $(HANDOFF_DIR)/tbe.gds $(HANDOFF_DIR)/pin_order.txt \
-         $(HANDOFF_DIR)/scan_chains.txt
+released-handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODELS) $(HANDOFF_SPEFS) $(HANDOFF_DIR)/tbe.gds \
+                  $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/scan_chains.txt
 
-.PHONY: cts route finish gds handoff
+handoff: released-handoff
+
+handoff-round2:
+	$(MAKE) --no-print-directory released-handoff HANDOFF_ROUND=$(ECO2_BUILD) HANDOFF_DIR=$(BUILD)/handoff_round2
+
+.PHONY: cts route finish gds handoff released-handoff handoff-round2
 
 # ------------------------------------------------------------------
 # Picture

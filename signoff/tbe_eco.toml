@@ -9,12 +9,13 @@ name    = "tbe-eco"
 # As the baseline: the timing audit alone needs about 70 minutes here.
 patience = 6
 
-# The second round's build folder, which a trial run may point at a
-# stand-in with -D eco_build=FOLDER, and the kit update's views. The
-# frozen start is the baseline, and -D frozen_start=build/eco/tbe_eco.def
-# counts the second round alone.
+# The recovery round's build folder, which a trial run may point at a
+# stand-in with -D eco_build=FOLDER (build/eco2 for release 1.1's
+# layout), and the kit update's views. The frozen start is the baseline,
+# and -D frozen_start=build/eco2/tbe_eco.def counts the recovery round
+# alone.
 [vars]
-eco_build    = "build/eco2"
+eco_build    = "build/eco3"
 eco_kit      = "build/eco/kit"
 frozen_start = "build/flow/tbe_final.def"
 
