@@ -341,6 +341,10 @@ class Graph:
                         self.loads.setdefault(bit, []).append(("cell", number, pin))
             if WALK_MASTER.match(master):
                 ends = {pin: expand(module, bits) for pin, bits in pins.items()}
+                # A spare buffer or inverter leaves its output open, so it
+                # ends every walk that reaches it.
+                if set(ends) == {"A"} and len(ends["A"]) == 1 and not HOLD_MASTER.match(master):
+                    continue
                 if set(ends) != {"A", "Y"} or len(ends["A"]) != 1 or len(ends["Y"]) != 1:
                     stop("%s: %s %s needs exactly pins A and Y of one bit" % (path, master, name))
                 self.input_net[number] = ends["A"][0]

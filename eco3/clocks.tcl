@@ -73,90 +73,122 @@ proc fast_delay {inst} {
   return [tcl::mathfunc::max {*}$delays]
 }
 
-# A cell goes when the worst hold slack through it, which is that at FF,
-# less its own delay at FF,
-# still leaves the margin. One cell of each chain goes in a pass, and the
-# timing is updated before the next pass, since removals on one chain
-# add up.
-proc removable_cells {} {
-  set names {}
-  set chains [dict create]
-  foreach inst [input_hold_cells] {
-    set name [$inst getName]
-    set slack [get_property [get_pins $name/Y] slack_min]
-    set delay [fast_delay $inst]
-    if {![string is double -strict $slack] || abs($slack) > 1e6 || $delay eq ""
-        || $slack - $delay < $::hold_chain_margin} {
-      continue
-    }
-    set chain [[[$inst findITerm A] getNet] getName]
-    set downstream [[[$inst findITerm Y] getNet] getName]
-    if {[dict exists $chains $chain] || [dict exists $chains $downstream]} {
-      continue
-    }
-    dict set chains $chain 1
-    dict set chains $downstream 1
-    lappend names $name
+# Each hold cell is taken out on trial, by name, and the hold slack at
+# FF of the pins that it drove is read again. The removal stands when
+# that slack keeps the margin. Otherwise the next hold cell of the chain,
+# if any, is made an HB4 cell on trial, so that one cell does the work of
+# two. Otherwise the cell is put back as it was, with its name.
+proc remove_hold_cell {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL" || ![string match HB* [[$inst getMaster] getName]] || ![regexp {^hold[0-9]+$} $name]} {
+    error "$name is no hold cell of this layout"
   }
-  return $names
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$output getBTerms]]} {
+    error "$name drives a port and stays"
+  }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst} {
+      continue
+    }
+    lappend loads [list [$load getName] [[$iterm getMTerm] getName]]
+  }
+  set record [list $name [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+                [$input getName] [$output getName] $loads]
+  odb::dbInst_destroy $inst
+  move_loads $loads $input
+  set wire [$output getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  odb::dbNet_destroy $output
+  return $record
 }
 
-# Cells are removed by name from the list that the pass wrote. An empty
-# list ends the passes, and a name that matches no hold cell stops the
-# step.
-proc remove_hold_cells {names} {
-  if {![llength $names]} {
-    error "remove_hold_cells was given no name"
-  }
-  foreach name $names {
+# The bus flip-flops are dont_touch for their place, so they are
+# released for the reconnection alone.
+proc move_loads {loads net} {
+  foreach load $loads {
+    lassign $load name pin
     set inst [$::block findInst $name]
-    if {$inst eq "NULL" || ![string match HB* [[$inst getMaster] getName]] || ![regexp {^hold[0-9]+$} $name]} {
-      error "$name is no hold cell of this layout"
-    }
-    set input  [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    if {[llength [$output getBTerms]]} {
-      error "$name drives a port and stays"
-    }
-    # The bus flip-flops are dont_touch for their place, so they are
-    # released for the reconnection alone.
-    foreach iterm [$output getITerms] {
-      set load [$iterm getInst]
-      if {$load eq $inst} {
-        continue
-      }
-      set kept [$load isDoNotTouch]
-      $load setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $input
-      $load setDoNotTouch $kept
-    }
-    touch $input
-    odb::dbInst_destroy $inst
-    set wire [$output getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    odb::dbNet_destroy $output
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set iterm [$inst findITerm $pin]
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $kept
   }
+}
+
+proc restore_hold_cell {record} {
+  lassign $record name master_name location orient input_name output_name loads
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $name]
+  set output [odb::dbNet_create $::block $output_name]
+  [$inst findITerm A] connect [$::block findNet $input_name]
+  [$inst findITerm Y] connect $output
+  move_loads $loads $output
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+}
+
+proc load_slack {loads} {
+  set worst 1e6
+  foreach load $loads {
+    set slack [get_property [get_pins [join $load /]] slack_min]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+proc next_hold_cell {loads} {
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set inst [$::block findInst [lindex $loads 0 0]]
+  if {[regexp {^hold[0-9]+$} [$inst getName]] && [regexp {^HB[1-3]xp67_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName]]} {
+    return $inst
+  }
+  return ""
 }
 
 set before_count [llength [input_hold_cells]]
-set removed 0
-for {set pass 1} {$pass <= $hold_chain_passes} {incr pass} {
-  estimate_parasitics -placement
-  set names [removable_cells]
-  set list_file [open $report_dir/hold_chains_pass$pass.txt w]
-  puts $list_file [join $names "\n"]
-  close $list_file
-  puts "clocks: pass $pass, [llength $names] hold cells on input-port paths to remove"
-  if {![llength $names]} {
-    break
+set removed {}
+set merged 0
+estimate_parasitics -placement
+foreach inst [input_hold_cells] {
+  set name [$inst getName]
+  set record [remove_hold_cell $name]
+  set loads [lindex $record 6]
+  if {[load_slack $loads] >= $hold_chain_margin} {
+    lappend removed $name
+    touch [$block findNet [lindex $record 4]]
+    continue
   }
-  remove_hold_cells $names
-  incr removed [llength $names]
+  set next [next_hold_cell $loads]
+  if {$next ne ""} {
+    set old [$next getMaster]
+    regexp {_ASAP7_75t_(R|L|SL)$} [$old getName] -> flavour
+    $next swapMaster [[ord::get_db] findMaster HB4xp67_ASAP7_75t_$flavour]
+    if {[load_slack $loads] >= $hold_chain_margin} {
+      lappend removed $name
+      incr merged
+      touch [$block findNet [lindex $record 4]]
+      continue
+    }
+    $next swapMaster $old
+  }
+  restore_hold_cell $record
 }
-puts "clocks: hold cells on input-port paths $before_count -> [llength [input_hold_cells]], $removed removed"
+set list_file [open $report_dir/hold_chains_removed.txt w]
+puts $list_file [join $removed "\n"]
+close $list_file
+puts "clocks: hold cells on input-port paths $before_count -> [llength [input_hold_cells]], [llength $removed] removed, $merged of them with the next cell made HB4"
 
 detailed_placement
 check_placement -verbose

@@ -41,10 +41,10 @@ set tree_tolerance      4.0
 # ------------------------------------------------------------------
 
 # Hold slack at FF, in ps on placed wires, that a path from an input
-# port must keep once a hold cell is taken out of it, and the most
-# passes of removal
-set hold_chain_margin   15.0
-set hold_chain_passes   6
+# port must keep once a hold cell is taken out of it: the 10 ps of hold
+# repair and 7 ps, by which 1% of these paths lose hold slack from the
+# placed to the routed layout (round 3, first build)
+set hold_chain_margin   17.0
 
 # ------------------------------------------------------------------
 # Recovery
