@@ -23,12 +23,60 @@ set fixed_masters {^(SDF|DFF|ICG|DHL|DLL|ASYNC|BUF|HB|TIE|TAPCELL|FILLER|DECAP)}
 
 set clock_cells [clock_tree_instances]
 
+# Reset gates stay too. A remapped cone may take the synchronous reset
+# into logic that also reads the register's other inputs, which holds in
+# two states but leaves the register unknown after reset in a four-state
+# simulation. Every logic cell that reads the output of a reset
+# synchronizer, through its buffers and inverters, is therefore kept.
+proc reset_gates {} {
+  set block [ord::get_db_block]
+  set gates [dict create]
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_reset_(pipe|ring)\.reset\$} [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend queue [$iterm getNet]
+        }
+      }
+    }
+  }
+  if {[llength $queue] != 2} {
+    error "found [llength $queue] reset synchronizer outputs, not 2"
+  }
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|ICG)} $master] || [[$inst getMaster] isBlock] || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        dict set gates [$inst getName] 1
+      }
+    }
+  }
+  return $gates
+}
+set reset_cells [reset_gates]
+puts "cones: [dict size $reset_cells] reset gates kept"
+
 proc is_logic {inst} {
   set master [$inst getMaster]
   if {[$master isBlock] || [regexp $::fixed_masters [$master getName]]} {
     return 0
   }
-  if {[$inst getPlacementStatus] eq "FIRM" || [dict exists $::clock_cells [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "FIRM" || [dict exists $::clock_cells [$inst getName]]
+      || [dict exists $::reset_cells [$inst getName]]} {
     return 0
   }
   return 1
