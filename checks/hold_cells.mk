@@ -58,7 +58,9 @@ hold-cells-bad: checks/hold_cells.py $(HOLD_CASE) hold-cells-outside-bad
 	@grep '^HOLD CELLS ERROR: .* holds no module tbe' $(HOLD_BAD)/no_top.log
 
 # One HB port buffer must fail a limit of none outside hold repair, with
-# the port limit passing beside it, and pass once it is a BUF cell.
+# the port limit passing beside it, and pass once it is a BUF cell. The
+# open output of a spare buffer is read, and that of an HB cell stops
+# the check.
 hold-cells-outside-bad: checks/hold_cells.py $(HOLD_OUTSIDE)
 	@mkdir -p $(HOLD_BAD)
 	@$(call hold_cells_run,$(HOLD_OUTSIDE),$(HOLD_BAD)/outside_hb.log,2,0); status=$$?; \
@@ -71,5 +73,11 @@ hold-cells-outside-bad: checks/hold_cells.py $(HOLD_OUTSIDE)
 	@$(call hold_cells_run,$(HOLD_BAD)/outside_buf.v,$(HOLD_BAD)/outside_buf.log,2,0) || \
 	  { cat $(HOLD_BAD)/outside_buf.log; exit 1; }
 	@grep '^HOLD CELLS PASS: 0 of 1 HB cells outside hold repair' $(HOLD_BAD)/outside_buf.log
+	sed 's/^ HB2xp67_ASAP7_75t_L hold1 (.A(net1),$$/ HB2xp67_ASAP7_75t_L hold1 (.A(net1));/; /^    .Y(net2));$$/d' \
+	  $(HOLD_OUTSIDE) > $(HOLD_BAD)/open_hold.v
+	@$(call hold_cells_run,$(HOLD_BAD)/open_hold.v,$(HOLD_BAD)/open_hold.log,2,0); status=$$?; \
+	  if [ $$status -ne 2 ]; then cat $(HOLD_BAD)/open_hold.log; \
+	    echo "hold cell check gave exit $$status on an HB cell with its output open"; exit 1; fi
+	@grep '^HOLD CELLS ERROR: .*HB2xp67_ASAP7_75t_L hold1 needs exactly pins A and Y' $(HOLD_BAD)/open_hold.log
 
 .PHONY: hold-cells hold-cells-bad hold-cells-outside-bad
