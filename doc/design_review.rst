@@ -169,6 +169,82 @@ S5     The limits held the slot by die area      minor     A ``[frozen]`` table 
                                                            (section 13.2).
 =====  ========================================  ========  ========================================  ====================================
 
+The plan of the recovery round and its spare cells (TBE specification,
+section 14) was reviewed against its budgets, and at its limits and mode
+changes, in the same way, with round 2's netlists at hand. Each finding was
+checked against those netlists, the kit's LEF and Liberty and the run
+records before the plan was fixed. The findings of that review are listed
+below, with the check or run that covers each.
+
+=====  ========================================  ========  ========================================  ====================================
+ID     Failing case                              Severity  Fix, or reason for none                   Covered by
+=====  ========================================  ========  ========================================  ====================================
+P1     The spare count was taken from area,      serious   113 groups, about 127 um2. Area target    spare check (``make spare-check``)
+       (41,808 - 11,236) / 400 = 76 tiles.                 at most 11,900 um2, 40% of the kit        and its bad case, and the area of
+       Counting the placed logic cells of round            update's growth, with the budget written  round 3's sign-off run
+       2's DEF on a 20 x 20 um grid, 113 of the            out (sections 14.4 and 14.5).
+       117 tiles hold logic. At 1.123 um2 a
+       group the spares take 127 um2, not 85,
+       and 12,613.8 - 1,000 + 60 + 127 = 11,801
+       um2 misses the first area target of
+       11,800 um2.
+P2     Leaf buffers cannot put the register of   serious   The subtrees of the port registers are    port-register arrival report at SS
+       ``bus_in_data[282]`` within 25 ps of the            rebuilt from the trunk as branches that   and FF after round 3 (``make
+       mean at both corners. It is 62 ps early             follow the mean at both corners, as in    port-clocks``), and the hold-cell
+       at SS and 38 ps late at FF, so it must              the grade. A chain is removed only where  count by kind of path (``make
+       move at least 37 ps later at SS and 13              timing at FF after the new branches       hold-cells``)
+       ps earlier at FF. An inserted BUF cell              shows that it has lost its purpose
+       is 1.7 to 2.0 times slower at SS than at            (section 14.3).
+       FF and moves both corners the same way.
+       Only wire delay is equal at both, and
+       the spread comes from the tree above the
+       leaf. The hold chains that the step
+       would remove then keep their purpose.
+P3     A spare flip-flop with its clock tied     serious   The spare flip-flop's clock pin is on     sign-off checks ``constrained`` and
+       low is an unclocked register, so                    the nearest ``clk_pipe`` leaf net, with   ``structure`` of round 3
+       sign-off's check ``constrained`` fails              data, scan input and scan enable tied
+       on about 113 clock pins. The tied                   low. Any sign-off entry that the spares
+       spares' constant outputs also meet the              need is listed with its reason (sections
+       rules of the check ``structure`` on                 14.5 and 14.6).
+       constant outputs.
+P4     The power target of 89.0 mW needed 0.6    serious   Target at most 89.9 mW, derived from the  power of round 3's sign-off run,
+       mW below round 1 (89.6 mW with the                  records. Power reported by class, with    with the report by class
+       raised capacitance and nearly the                   leakage at TT, for every level before
+       baseline's logic). Round 2 added 1.0 mW,            and after the round (section 14.4).
+       and the 1,602 hold cells on
+       ``bus_in_data`` draw about 0.19 mW in
+       all at about 0.22 fJ a transition, not
+       the 0.85 mW assumed, so removing 780
+       input hold cells gives about 0.1 mW.
+P5     The buffering step came after the         minor     Tree HB cells are replaced first, and     port-register arrival report and the
+       port-register step, yet 15 HB cells are             then every port group, ``ring_*``         sign-off check ``clocks`` of round 3
+       tree cells: 12 on ``clk_ring``, in                  included, is aligned (section 14.3).
+       series chains such as ``HB3xp67`` then
+       ``HB2xp67`` that balance it, and 3 at
+       gated ``clk_pipe`` leaves. Replacing
+       them would change the arrivals that the
+       previous step had set. The ``ring_*``
+       registers were not in the step's list,
+       although sign-off holds them to the port
+       skew bar too.
+=====  ========================================  ========  ========================================  ====================================
+
+That review did not check the IR drop, the SLVT share, the equivalence of
+the remapped cones, shift-mode timing, or whether round 2 still rebuilds
+with its SHA-256 once the stages of round 3 are added. These stay with the
+release run and the round's own checks (TBE specification, section 14.6).
+
+P2 did not hold once measured. Taken as sign-off's check ``clocks`` takes
+it, each register's arrival against the mean of all registers of its
+clock, round 2's port registers lie within 18.4 ps of the mean at SS and
+10.0 ps at FF (``make port-clocks``). The register of ``bus_in_data[282]``
+is 1.7 ps early at SS and 5.8 ps late at FF. The 62 ps and 38 ps of the
+finding are the difference between the port budget's launch reference and
+the capture register on opposite sides of the OCV, which no clock branch
+can change. The round therefore rebuilt no branch, and its chains on input
+ports were shortened by the hold timing at FF alone (TBE specification,
+section 14.3).
+
 2. Runs
 =======
 

@@ -225,8 +225,49 @@ Pin order            identical to the released pin order
 Scan chains          the grade's own 16 chains, stitched by location on its placement
 ===================  ==================================================================
 
-9. Known limits
-===============
+9. Recovery round (release 1.3)
+===============================
+
+At release 1.3 the block's hand-off views come from the recovery round, a
+third ECO round on the database after both rounds of the kit update (TBE
+specification, section 14). The round maps logic again, replaces the
+buffers made of HB cells, shortens the hold chains on input ports and adds
+spare cells. The ports and their
+behaviour, the pins, pin order, pin layers, outline and M9 supply pins are
+unchanged, so the chip's floorplan, top grid and routing to the block stay
+as they are. ``make handoff`` builds the views of section 7 from round 3,
+and round 2's views remain buildable by a target of their own.
+
+The timing models and parasitics are rebuilt from round 3. The port budgets
+of section 4 are unchanged. The clock of every port register arrives within
+25 ps of the mean register arrival of its clock at both SS and FF, as in
+round 2, and the port timing of the views changes slightly with the
+shortened hold chains. The chip's clock tree is balanced with the insertion delay of the
+round-3 timing model (section 5).
+
+The power target of the round is at most 89.9 mW at TT under the workload,
+against 90.6 mW for round 2, with leakage reported by class (clock tree,
+registers, combinational cells, SRAMs). The SRAMs are taken at their
+typical view, so these figures are estimates. The static IR drop is signed
+off again on round 3, and the block's share of the chip's budget is its
+measured drop, as in section 6.
+
+Every 20 x 20 um tile of the core that holds logic gets one spare group,
+115 groups in all, for later fixes that change the routing layers
+alone. A group has 11 instances: two inverters, two NAND2, two NOR2, an
+AOI22, an OAI22, a buffer, a scan flip-flop and a tie-low cell that holds
+the inputs of the others low. Their names start with ``spare_`` (TBE
+specification, section 14.5). The outputs are left open. The flip-flop is
+clocked by ``clk_pipe``, its data, scan input and scan enable are tied low,
+and it is on no scan chain, so it is not in the chain list. A chip-level
+netlist reader therefore sees 115 x 11 = 1,265 extra instances, all but
+the tie cells with open outputs.
+
+No measured figure of round 3 is given here. The figures come with the
+round's sign-off run, and those of round 2 stand until then.
+
+10. Known limits
+================
 
 The limits below hold for every view.
 

@@ -1166,3 +1166,316 @@ gates are copied. The final netlist is therefore proved against the placed
 netlist, register by register, with the copies of a gate taken to power up
 alike, and the placed netlist is proved against the RTL.
 
+
+14. Recovery round and spare cells
+==================================
+
+14.1 Purpose and starting point
+-------------------------------
+
+The second round of the kit-update ECO rebuilt 8,806 AO and OA instances
+from two-stack cells one at a time (section 12.4). The released post-ECO
+block therefore carries 12,613.8 um2 of standard cells against the
+baseline's 10,821.4 um2, and 26.3 mW of its 90.6 mW at TT is standard-cell
+power, the eight SRAMs taking 64.3 mW (run signoff-eco-2). A third round,
+the recovery round, is taken on round 2's final database. It maps the
+rebuilt logic again as whole cones, gives the released block the buffering
+and port-register clocking of the 1.25 GHz grade, recovers area and power
+on the slack that is left, and adds spare cells for later fixes in the
+routing layers alone. Its layout becomes the hand-off layout of level
+``tbe-eco`` at release 1.3.
+
+The cell area by class is listed below in um2, counted from the final
+netlists of the baseline and of round 2, and from the same logic
+synthesized afresh on the updated kit at 800 ps for the grade. The last
+column shows what a mapping of whole cones can reach.
+
+====================================  ===============  ===============  ===============
+Class                                 Baseline         Round 2          Fresh mapping,
+                                                                        800 ps
+====================================  ===============  ===============  ===============
+OA, OR, AND, AO, OAI, AOI, NAND, NOR  2,279            4,068            2,521
+HB cells                              533 (8,488       535 (8,533       318 (4,638
+                                      cells)           cells)           cells)
+All standard cells                    10,821           12,614           11,436
+====================================  ===============  ===============  ===============
+
+The HB count includes the hold buffers and the buffers that other steps of
+the released flow placed from the same cells.
+
+14.2 Rules kept
+---------------
+
+The round keeps the slot and the rules of the kit-update ECO, which are
+listed below.
+
+- No SRAM, port or bus flip-flop moves, and every register keeps its
+  instance name.
+- Legalization moves other cells by small steps only.
+- The outline, pins, pin order and the layers M8, V8 and M9 stay as
+  released, and signals stay on M1 to M7.
+- No cell that the wider reading bans (section 12.1) and no xp33 cell is
+  placed in any step.
+- The RTL stays frozen, and the locked testbench runs unchanged.
+
+Round 2's database stays a make target that rebuilds with the SHA-256 of
+its DEF recorded in run release-3, as round 1's database stayed after
+release 1.1, and its figures stay in the records. No input of the baseline,
+of round 1, of round 2 or of the grade changes. The round writes its
+databases into ``build/eco3``.
+
+14.3 Steps
+----------
+
+The round is a sequence of scripts. Each step reads the database that the
+previous one saved and saves its own in ``build/eco3``. The steps are
+listed below in order.
+
+========================  =================  ============================================
+Step                      Database           Work
+========================  =================  ============================================
+Cone remapping            ``1_cones.odb``    cones that hold round 2's rebuilt cells
+                                             synthesized again and swapped in
+Buffering                 ``2_buffers.odb``  HB cells outside hold repair replaced, tree
+                                             cells first
+Port-register clocking    ``3_clocks.odb``   port-register arrivals measured, hold
+                                             cells on input ports that lost their
+                                             purpose removed
+Recovery                  ``4_recover.odb``  downsizing, and SLVT and LVT cells swapped
+                                             back to RVT, with setup at SS kept at
+                                             +25 ps or more
+Spare cells               ``5_spares.odb``   one spare group in each tile that holds
+                                             logic (section 14.5)
+Routing                   ``6_route.odb``    legalization by small moves, incremental
+                                             detailed routing
+Repair                    ``7_repair.odb``   setup and hold repair on the raised
+                                             extraction, HB cells in hold repair only
+Finish                    ``eco_final.odb``  fill, ``tbe_eco.def`` and ``tbe_eco.gds``
+========================  =================  ============================================
+
+A cone is the combinational logic between fixed ends, which are the
+registers, SRAMs, clock gates, ports and bus flip-flops. The hold-repair
+cells, port buffers, clock-tree cells and reset gates are left as they are
+in this step.
+
+Each cone that holds a cell rebuilt by round 2 is synthesized again,
+register to register, on the updated kit with the banned cells of the
+wider reading and the xp33 cells barred, mapped to RVT cells. The cones
+are the fan-in of every end that a rebuilt cell reaches, 45,065 cells in
+round 2. Buffers stay out of the cones, since the next step replaces
+them, and so do the 3,086 reset gates, the cells that read the output of
+a reset synchronizer through its buffers. A cone remapped with its reset
+gate can read a register's own input twice around the reset, which is
+equal in two states but leaves the register unknown after reset in the
+four-state reset check. The budget of each cone is its timing in round 2 at SS on the raised
+extraction: each input arrives as it did, and each output may arrive later
+than it did by the setup slack that it had above 40 ps. The new cells take
+the place of the old ones in the database, are placed into the room that
+the old ones left with every other cell locked, and are repaired for
+slew, capacitance and setup on the global route with BUF cells. The remapped netlist is proved
+equal to round 2's netlist and to the RTL, and a netlist with one remapped
+gate changed must not pass.
+
+Every HB cell that a step other than hold repair placed is replaced by a
+BUF cell or a pair of inverters sized for its load. Round 2 holds 3,968
+such cells: port buffers, repeaters, slew buffers and 15 clock-tree cells.
+Twelve of the tree cells are on ``clk_ring``, in series chains that balance
+that tree (``HB3xp67`` followed by ``HB2xp67``, for example), and three sit
+at gated ``clk_pipe`` leaves. The tree cells are replaced first, because
+their delay sets the arrivals that the next step aligns. From this step on,
+HB cells are placed by hold repair alone, as in the grade (section 13.3).
+
+The capture and launch registers of every port group (``bus_in_*``,
+``wr_*``, ``pipe*`` and ``ring_*``) are clocked within 25 ps of the mean
+register arrival of their clock at both SS and FF. The ``ring_*``
+registers are included because sign-off holds them to the same skew bar.
+The arrival of a register is the mean of its early and late arrival, and
+the mean is taken over every register of the clock, as sign-off's check
+``clocks`` takes it. Measured so on round 2's final layout with the
+sign-off extractor's parasitics, the port registers lie within 18.4 ps of
+the mean at SS and 10.0 ps at FF (``make port-clocks``), so no branch has
+to be rebuilt. The figures of 62 ps early at SS and 38 ps late at FF for
+the capture register of ``bus_in_data[282]``, on which this step was
+planned, are the difference between the launch reference of the port
+budget and the capture register on opposite sides of the 5% OCV, not the
+register's distance from the mean. No clock branch can change that
+difference, since the input delay has no common clock path to credit.
+The step therefore measures the arrivals after the buffering step, which
+must keep the tree cells' arrivals, and rebuilds no branch while every
+group is within the limit.
+
+The hold chains on the input ports were sized in the baseline and kept
+through both ECO rounds, and many are longer than the hold check at FF
+needs. Each hold cell on an input-port path is taken out on trial, by its
+name, and the hold slack at FF of the pins that it drove is read again.
+The removal stands where that slack keeps 17 ps on placed wires, which
+are the 10 ps that hold repair aims for and 7 ps that 1% of these paths
+lose from the placed to the routed layout. Otherwise the next hold cell of
+the chain becomes an HB4 cell on trial, so that one cell does the work of
+two, and otherwise the cell is put back with its name. A name that matches
+no hold cell of the layout stops the step, and the names removed are
+written to a list. Hold repair after the route puts back what the routed
+wires need.
+
+14.4 Targets
+------------
+
+The targets of the round are listed below against round 2 (run
+signoff-eco-2). Every other target holds as at release 1.1.
+
+============================================  ============  ==============================
+Figure                                        Round 2       Round 3 target
+============================================  ============  ==============================
+Standard-cell area, spare cells included      12,613.8 um2  at most 11,900 um2
+Power at TT, workload, SRAMs included         90.6 mW       at most 89.9 mW
+Setup at SS with OCV, raised extraction       +47.6 ps      at least +25 ps
+Hold at FF                                    +12.5 ps      at least 0
+Hold cells on input-port paths                2,179         at most 1,400
+HB cells outside hold repair                  3,968         0
+Port-register clock arrival against the       18.4 ps       within 25 ps
+mean, SS and FF
+Spare groups                                  none          one in every 20 x 20 um tile
+                                                            that holds logic
+============================================  ============  ==============================
+
+The grade holds 1,386 hold cells on input-port paths with the same
+clocking of its port registers, so the limit of 1,400 is a count that has
+been reached.
+
+The area target takes back 40% of the growth that the kit update caused.
+The budget behind it is derived below.
+
+==================================  ==============================  ==============
+Item                                Arithmetic                      Area
+==================================  ==============================  ==============
+Growth of the kit update            12,613.8 - 10,821.4             1,792 um2
+Recovery at the target              12,613.8 - 11,900               714 um2 (40%)
+Remapping of the rebuilt cones      at least                        -1,000 um2
+HB cells replaced by BUF cells                                      +60 um2
+Spare groups                        115 x 1.123                     +129 um2
+Expected area                       12,613.8 - 1,000 + 60 + 129     11,803 um2
+==================================  ==============================  ==============
+
+Remapping is expected to give 1,000 um2 or more, because the fresh mapping
+of the same logic is 1,547 um2 smaller in the classes of the rebuilt cells
+(4,068 - 2,521). The expected area leaves about 100 um2 under the target.
+
+The power target rests on the records of the released levels, which are
+listed below.
+
+==============  ======================================================  ===========
+Run             Layout                                                  Power at TT
+==============  ======================================================  ===========
+signoff-4       baseline                                                88.8 mW
+signoff-eco-1   round 1, raised capacitance, nearly the baseline logic  89.6 mW
+signoff-eco-2   round 2                                                 90.6 mW
+==============  ======================================================  ===========
+
+Round 2 added 1.0 mW to round 1, and remapping the rebuilt cones can take
+back most of it, but not the raised capacitance that round 1 already
+carries. The removed hold chains give about 0.1 mW more. The 1,602 hold
+cells on ``bus_in_data`` draw about 0.19 mW in all, at about 0.22 fJ a
+transition, so removing about 780 hold cells from input-port paths (2,179
+down to 1,400) saves about 0.1 mW. The target is therefore 89.9 mW, and
+not lower.
+
+Power and leakage at TT are reported by class (clock tree, registers,
+combinational cells, SRAMs) for every level, before and after the round.
+The SRAM share rests on its typical view, so these figures are estimates
+(section 5).
+
+14.5 Spare groups
+-----------------
+
+A spare group is a set of unused cells in the layout, so that a later fix
+can change the logic in the routing layers alone. The cells of a group are
+listed below, all RVT. The role is the last field of each cell's name.
+
+==============  ============  =====  ==============================================
+Role            Cell          Count  Use in a fix
+==============  ============  =====  ==============================================
+``inv0``,       ``INVx2``     2      inverter
+``inv1``
+``nand0``,      ``NAND2x1``   2      two-input gate
+``nand1``
+``nor0``,       ``NOR2x1``    2      two-input gate of the other polarity
+``nor1``
+``aoi``         ``AOI22xp5``  1      small function of up to four inputs
+``oai``         ``OAI22xp5``  1      small function of up to four inputs
+``buf``         ``BUFx2``     1      repeater
+``flop``        ``SDFHx1``    1      one register
+``tie``         ``TIELOx1``   1      low level for the inputs of the group
+==============  ============  =====  ==============================================
+
+A group takes 1.123 um2 by the kit's LEF, so 115 groups take about
+129 um2, 1.0% of round 2's cell area.
+
+The core is divided into tiles of 20 x 20 um from its lower-left corner,
+13 columns by 9 rows. The last column is 9.75 um wide and the last row
+7.4 um high (249.750 = 12 x 20 + 9.75, 167.400 = 8 x 20 + 7.4). A tile
+holds logic when the centre of a placed standard cell lies in it, not
+counting tap, fill, decap, tie and spare cells. Each tile that holds logic
+gets one group, placed in that tile. The tiles are counted on the database
+of the recovery step, where 115 of the 117 tiles hold logic (114 in round 2,
+or 113 with the tiles counted from the die's corner). Where an SRAM covers
+most of a tile, its rows may be narrower than a flip-flop, and there only
+the centre of each spare cell lies in the tile, as the rule asks. Where a
+tile has too little free room, the group is laid over other cells, which
+the legalizer moves aside by at most 5 um.
+
+The cells are named ``spare_<column>_<row>_<role>``, with columns 0 to 12
+from west to east and rows 0 to 8 from south to north (for example
+``spare_4_2_nand1``). Every logic input of a group is tied low to the
+group's own ``TIELOx1``, and the outputs are left open. Every cell of the
+group is dont_touch, so that repair and fill leave it as placed. The
+flip-flop's clock pin is connected to the nearest ``clk_pipe`` leaf net,
+because a flip-flop with a tied clock is an unclocked register in
+sign-off's check ``constrained``. Its data, scan input and scan enable are
+tied low like the other inputs, and it is on no scan chain. With every
+input low, each spare output holds a constant, which the rules of
+sign-off's check ``structure`` on constant outputs can meet. Any entry of
+the sign-off configuration that the spares need is listed with its reason
+in section 14.6.
+
+A later fix uses a spare without a change to the base layers. The spare's
+inputs are cut off the tie net and wired, with its output, in the routing
+layers M1 to M7. The flip-flop already has its clock and needs only its
+data input, or a new clock net where another clock is wanted.
+
+14.6 Checks
+-----------
+
+The own checks of the round run on its final netlist and layout. They are
+listed below. The spare check (``make spare-check``) has a bad case that
+it must reject.
+
+============================  ==================================================
+Check                         Passes when
+============================  ==================================================
+Scan shift                    all 16 chains shift their lengths
+Reset                         no control output or reset register unknown after
+                              reset
+SLVT share                    at most 32% of instances
+Banned cells                  no instance of a cell that the wider reading bans,
+                              xp33 cells included
+Frozen                        SRAMs, ports and bus flip-flops as in the baseline
+                              and as in round 2
+Equivalence                   final netlist equal to the RTL
+Hold cells                    counted by kind of path (``make hold-cells``), at
+                              most 1,400 on input-port paths
+HB cells outside hold repair  none, by the name roles of the same count
+Port-register arrival         within 25 ps of the mean at SS and at FF
+                              (``make port-clocks``)
+Spare groups                  one complete group, its eleven cells placed in the
+                              tile, in every tile that holds logic
+============================  ==================================================
+
+The round is signed off as level ``tbe-eco``. Its configuration,
+``signoff/tbe_eco.toml``, reads round 3, and its ``[frozen]`` table against
+the baseline's final DEF stays as it is, so its figures count the whole
+update. ``make signoff`` signs off ``tbe``, ``tbe-eco`` and ``tbe-fast``.
+``make handoff`` builds the views of round 3, and round 2's views stay
+buildable by a target of their own.
+
+The spare groups are signed off as ordinary cells of the layout, and any
+entry of the configuration that they need is listed here with its reason.

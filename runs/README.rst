@@ -51,5 +51,5 @@ signoff-fast-2      e220b5e   sign-off, ir fail  +16.1      0          +9.2     
 fast-timing         e220b5e   final timing       +16.2      0          +9.1      --        --         --        `Grade flow timing <fast_timing.rst>`_
 fast-ir             f36c78e   power and ir       +0.4       0          +10.0     0         0          22,896    `Grade IR drop <fast_ir.rst>`_
 signoff-fast-3      f36c78e   sign-off           +11.7      0          +8.8      0         0          22,896    `Grade sign-off <signoff_fast_3.rst>`_
-release-3
+release-3           c51e3f9   release sign-off   +11.7      0          +8.8      0         0          22,896    `Release 1.2 <release_3.rst>`_
 ==================  ========  =================  =========  =========  ========  ========  =========  ========  ================================
