@@ -18,8 +18,11 @@ time_on_raised_wires start
 # Registers, clock gates, SRAMs, ports and the frozen bus flip-flops end
 # every cone. Buffers and HB cells stay too, since the buffering step
 # replaces them by load, and so do tie, tap and fill cells and every cell
-# of the clock trees.
-set fixed_masters {^(SDF|DFF|ICG|DHL|DLL|ASYNC|BUF|HB|TIE|TAPCELL|FILLER|DECAP)}
+# of the clock trees. XOR, XNOR, majority and adder cells stay as well:
+# the kit update did not grow them, and with the ECC trees remapped the
+# sign-off comparison of the final netlist with the synthesized one left
+# 7,691 registers undecided.
+set fixed_masters {^(SDF|DFF|ICG|DHL|DLL|ASYNC|BUF|HB|TIE|TAPCELL|FILLER|DECAP|XOR|XNOR|MAJ|FA|HA)}
 
 set clock_cells [clock_tree_instances]
 
