@@ -253,14 +253,14 @@ off again on round 3, and the block's share of the chip's budget is its
 measured drop, as in section 6.
 
 Every 20 x 20 um tile of the core that holds logic gets one spare group,
-115 groups in all, for later fixes that change the routing layers
+114 groups in all, for later fixes that change the routing layers
 alone. A group has 11 instances: two inverters, two NAND2, two NOR2, an
 AOI22, an OAI22, a buffer, a scan flip-flop and a tie-low cell that holds
 the inputs of the others low. Their names start with ``spare_`` (TBE
 specification, section 14.5). The outputs are left open. The flip-flop is
 clocked by ``clk_pipe``, its data, scan input and scan enable are tied low,
 and it is on no scan chain, so it is not in the chain list. A chip-level
-netlist reader therefore sees 115 x 11 = 1,265 extra instances, all but
+netlist reader therefore sees 114 x 11 = 1,254 extra instances, all but
 the tie cells with open outputs.
 
 No measured figure of round 3 is given here. The figures come with the

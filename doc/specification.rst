@@ -1255,19 +1255,22 @@ Finish                    ``eco_final.odb``  fill, ``tbe_eco.def`` and ``tbe_eco
 
 A cone is the combinational logic between fixed ends, which are the
 registers, SRAMs, clock gates, ports and bus flip-flops. The hold-repair
-cells, port buffers, clock-tree cells and reset gates are left as they are
-in this step.
+cells, port buffers, clock-tree cells, reset gates and XOR, XNOR, majority
+and adder cells are left as they are in this step.
 
 Each cone that holds a cell rebuilt by round 2 is synthesized again,
 register to register, on the updated kit with the banned cells of the
 wider reading and the xp33 cells barred, mapped to RVT cells. The cones
-are the fan-in of every end that a rebuilt cell reaches, 45,065 cells in
+are the fan-in of every end that a rebuilt cell reaches, 39,551 cells in
 round 2. Buffers stay out of the cones, since the next step replaces
 them, and so do the 3,086 reset gates, the cells that read the output of
 a reset synchronizer through its buffers. A cone remapped with its reset
 gate can read a register's own input twice around the reset, which is
 equal in two states but leaves the register unknown after reset in the
-four-state reset check. The budget of each cone is its timing in round 2 at SS on the raised
+four-state reset check. The XOR, XNOR, majority and adder cells stay too.
+The kit update did not grow them, and a remapped XOR tree of the ECC
+shares no internal point with the synthesized one, which leaves sign-off's
+comparison of the final netlist with the synthesized netlist undecided. The budget of each cone is its timing in round 2 at SS on the raised
 extraction: each input arrives as it did, and each output may arrive later
 than it did by the setup slack that it had above 40 ps. The new cells take
 the place of the old ones in the database, are placed into the room that
@@ -1352,8 +1355,8 @@ Growth of the kit update            12,613.8 - 10,821.4             1,792 um2
 Recovery at the target              12,613.8 - 11,900               714 um2 (40%)
 Remapping of the rebuilt cones      at least                        -1,000 um2
 HB cells replaced by BUF cells                                      +60 um2
-Spare groups                        115 x 1.123                     +129 um2
-Expected area                       12,613.8 - 1,000 + 60 + 129     11,803 um2
+Spare groups                        114 x 1.123                     +128 um2
+Expected area                       12,613.8 - 1,000 + 60 + 128     11,802 um2
 ==================================  ==============================  ==============
 
 Remapping is expected to give 1,000 um2 or more, because the fresh mapping
@@ -1407,8 +1410,8 @@ Role            Cell          Count  Use in a fix
 ``tie``         ``TIELOx1``   1      low level for the inputs of the group
 ==============  ============  =====  ==============================================
 
-A group takes 1.123 um2 by the kit's LEF, so 115 groups take about
-129 um2, 1.0% of round 2's cell area.
+A group takes 1.123 um2 by the kit's LEF, so 114 groups take about
+128 um2, 1.0% of round 2's cell area.
 
 The core is divided into tiles of 20 x 20 um from its lower-left corner,
 13 columns by 9 rows. The last column is 9.75 um wide and the last row
@@ -1416,8 +1419,8 @@ The core is divided into tiles of 20 x 20 um from its lower-left corner,
 holds logic when the centre of a placed standard cell lies in it, not
 counting tap, fill, decap, tie and spare cells. Each tile that holds logic
 gets one group, placed in that tile. The tiles are counted on the database
-of the recovery step, where 115 of the 117 tiles hold logic (114 in round 2,
-or 113 with the tiles counted from the die's corner). Where an SRAM covers
+of the recovery step, where 114 of the 117 tiles hold logic, as in round 2
+(113 with the tiles counted from the die's corner). Where an SRAM covers
 most of a tile, its rows may be narrower than a flip-flop, and there only
 the centre of each spare cell lies in the tile, as the rule asks. Where a
 tile has too little free room, the group is laid over other cells, which
