@@ -1436,9 +1436,8 @@ because a flip-flop with a tied clock is an unclocked register in
 sign-off's check ``constrained``. Its data, scan input and scan enable are
 tied low like the other inputs, and it is on no scan chain. With every
 input low, each spare output holds a constant, which the rules of
-sign-off's check ``structure`` on constant outputs can meet. Any entry of
-the sign-off configuration that the spares need is listed with its reason
-in section 14.6.
+sign-off's check ``structure`` on constant outputs can meet. Section 14.6
+says what the configuration needs for them.
 
 A later fix uses a spare without a change to the base layers. The spare's
 inputs are cut off the tie net and wired, with its output, in the routing
@@ -1480,5 +1479,7 @@ update. ``make signoff`` signs off ``tbe``, ``tbe-eco`` and ``tbe-fast``.
 ``make handoff`` builds the views of round 3, and round 2's views stay
 buildable by a target of their own.
 
-The spare groups are signed off as ordinary cells of the layout, and any
-entry of the configuration that they need is listed here with its reason.
+The spare groups are signed off as ordinary cells of the layout. They need
+no entry of the configuration: sign-off's checks ``structure`` and
+``constrained`` pass with them, open outputs and clocked spare flip-flops
+included.

@@ -16,7 +16,7 @@ cells and SRAMs. A dash marks a figure that the stage does not give. The file
 ``signoff.csv`` holds the main figures written by the
 sign-off command's ``--record``: those of the baseline from ``--only`` runs
 on the layout of run signoff-4, and those of the ECO (name ``tbe-eco``) from
-run signoff-eco-2, after the second round, and those of the 1.25 GHz grade
+run signoff-eco-3, after the recovery round, and those of the 1.25 GHz grade
 (name ``tbe-fast``) from run signoff-fast-3. ECO and grade figures are taken
 with the raised M1 to M7 capacitance. The grade's flow figures are the
 flow's own on the router's extraction, and its sign-off figures those of the
@@ -52,4 +52,8 @@ fast-timing         e220b5e   final timing       +16.2      0          +9.1     
 fast-ir             f36c78e   power and ir       +0.4       0          +10.0     0         0          22,896    `Grade IR drop <fast_ir.rst>`_
 signoff-fast-3      f36c78e   sign-off           +11.7      0          +8.8      0         0          22,896    `Grade sign-off <signoff_fast_3.rst>`_
 release-3           c51e3f9   release sign-off   +11.7      0          +8.8      0         0          22,896    `Release 1.2 <release_3.rst>`_
+power-eco2-0        e70206e   power check        --         --         --        --        --         24,073    `Recovery start <recovery_start.rst>`_
+eco-3               d73d63b   ECO to GDS         +32.1      0          +10.4     0         0          22,236    `Recovery round <eco_3.rst>`_
+signoff-eco-3a      617c252   sign-off, equiv    +43.4      0          +8.6      0         0          22,234    `Recovery sign-off <signoff_eco_3.rst>`_
+signoff-eco-3       d73d63b   sign-off           +40.6      0          +9.2      0         0          22,236    `Recovery sign-off <signoff_eco_3.rst>`_
 ==================  ========  =================  =========  =========  ========  ========  =========  ========  ================================

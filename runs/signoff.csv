@@ -24,19 +24,19 @@ tbe-eco,bench_cycles_per_record_drain30,3.663
 tbe-eco,bench_cycles_per_record_n1,9
 tbe-eco,bench_cycles_per_record_n4,3.75
 tbe-eco,bench_cycles_per_record_n7,3
-tbe-eco,cell_area_um2,12613.8
+tbe-eco,cell_area_um2,11000.2
 tbe-eco,core_area_um2,41808.2
 tbe-eco,die_area_um2,43628.9
 tbe-eco,excepted_endpoints,280
 tbe-eco,exceptions,10
-tbe-eco,hold_slack_ns,0.0125
+tbe-eco,hold_slack_ns,0.009236
 tbe-eco,max_delays_ns,0.941
 tbe-eco,period_ns,0.941
-tbe-eco,power_mw,90.5906
-tbe-eco,setup_slack_ns,0.047571
+tbe-eco,power_mw,89.7892
+tbe-eco,setup_slack_ns,0.040554
 tbe-eco,synth_cells,50067
 tbe-eco,timed_endpoints,70874
-tbe-eco,wire_length_um,814703
+tbe-eco,wire_length_um,766253
 tbe-fast,bench_commit_latency_cycles,4
 tbe-fast,bench_cycles_per_record,3
 tbe-fast,bench_cycles_per_record_drain30,3.663
