@@ -233,6 +233,11 @@ That review did not check the IR drop, the SLVT share, the equivalence of
 the remapped cones, shift-mode timing, or whether round 2 still rebuilds
 with its SHA-256 once the stages of round 3 are added. These stay with the
 release run and the round's own checks (TBE specification, section 14.6).
+Run release-4 (``runs/release_4.rst``) covered them on round 3: IR drop
+1.78% on the worst rail, SLVT share 2.53%, sign-off's comparison with the
+synthesized netlist and the own proof of the final netlist against the
+RTL, shift-mode timing in sign-off's slack check (setup +589 ps at SS,
+hold +9.2 ps at FF), and round 2's DEF rebuilt with its SHA-256.
 
 P2 did not hold once measured. Taken as sign-off's check ``clocks`` takes
 it, each register's arrival against the mean of all registers of its

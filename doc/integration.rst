@@ -140,15 +140,18 @@ The drop is taken at the power of the workload run at the typical corner. It
 includes the standard cells at the workload's activity and each SRAM at the
 power of its Liberty view at that activity (3.04 mW) plus 5 mW that the
 sign-off limits add to every SRAM, 8.04 mW each and 64.3 mW for the eight.
-After both rounds of the kit update the block draws 90.6 mW and drops
-12.1 mV (1.73%) on VDD and 11.9 mV (1.70%) on VSS (run signoff-eco-2), so the
-top grid's share of the chip's budget is what remains above 1.73%.
+After the second round of the kit update the block drew 90.6 mW and
+dropped 12.1 mV (1.73%) on VDD and 11.9 mV (1.70%) on VSS (run
+signoff-eco-2). After the recovery round, the hand-off layout of release
+1.3, it draws 89.8 mW and drops 12.1 mV (1.72%) on VDD and 12.4 mV (1.78%)
+on VSS (runs signoff-eco-3 and release-4), so the top grid's share of the
+chip's budget is what remains above 1.78%.
 
 7. Hand-off views
 =================
 
-The hand-off is built from the post-ECO database, that is after both rounds of
-the kit update, by ``make handoff`` into ``build/handoff``. The views are listed below. Every
+The hand-off is built from the post-ECO database, after the three rounds of
+the kit update (section 9), by ``make handoff`` into ``build/handoff``. The views are listed below. Every
 file is named after the top module ``tbe``.
 
 ===================  =============================  ==================================================
@@ -263,8 +266,13 @@ and it is on no scan chain, so it is not in the chain list. A chip-level
 netlist reader therefore sees 114 x 11 = 1,254 extra instances, all but
 the tie cells with open outputs.
 
-No measured figure of round 3 is given here. The figures come with the
-round's sign-off run, and those of round 2 stand until then.
+Measured on round 3 (runs signoff-eco-3 and release-4), the block draws
+89.8 mW at TT under the workload, of which 4.08 mW in the clock tree, 9.53
+mW in registers, 11.86 mW in combinational cells and 64.33 mW in the
+SRAMs, with 26.0 uW of standard-cell leakage. It drops 1.72% on VDD and
+1.78% on VSS (section 6). The port registers arrive within 20.2 ps of the
+mean at SS and 10.0 ps at FF. Setup slack is +40.6 ps at SS and hold slack
++9.2 ps at FF.
 
 10. Known limits
 ================
