@@ -25,6 +25,8 @@ include checks/port_clocks.mk
 include fast/fast.mk
 include eco3/eco3.mk
 include tools/eco3.mk
+include eco/revb/revb.mk
+include tools/revb_synth.mk
 
 .PHONY: help
 
