@@ -39,3 +39,57 @@ $(REVB_RTL) $(REVB_BENCH): $(REVB_BUILD)/sources.stamp
 revb-sources: $(REVB_BUILD)/sources.stamp
 
 .PHONY: revb-sources
+
+# ==================================================================
+# Metal-only fix on release 1.3's final layout
+# ==================================================================
+
+REVB_START  := $(ECO3_BUILD)/eco_final.odb
+REVB_ENV     = $(FLOW_ENV) REVB_BUILD=$(REVB_BUILD) REVB_START=$(REVB_START)
+REVB_STAMPS := $(REVB_BUILD)/stamps
+
+$(REVB_BUILD)/1_connect.odb: $(call flow_stamps,eco/revb/connect.tcl $(REVB_START))
+	@mkdir -p $(REVB_BUILD)/logs $(REVB_BUILD)/reports
+	$(REVB_ENV) $(PNR) -log $(REVB_BUILD)/logs/1_connect.log eco/revb/connect.tcl
+	@grep '^connect:' $(REVB_BUILD)/logs/1_connect.log
+
+$(REVB_BUILD)/2_route_scratch.def: $(call flow_stamps,eco/revb/route.tcl $(FLOW_COMMON) $(REVB_BUILD)/1_connect.odb)
+	$(REVB_ENV) $(PNR) -log $(REVB_BUILD)/logs/2_route.log eco/revb/route.tcl
+	@grep '^route:' $(REVB_BUILD)/logs/2_route.log
+
+revb-connect: $(REVB_BUILD)/1_connect.odb
+revb-route: $(REVB_BUILD)/2_route_scratch.def
+
+.PHONY: revb-connect revb-route
+
+$(REVB_BUILD)/tbe_revb.def: $(call flow_stamps,eco/revb/splice.py $(REVB_BUILD)/2_route_scratch.def $(REVB_BUILD)/1_connect.odb)
+	python3 eco/revb/splice.py --connected $(REVB_BUILD)/1_connect.def --routed $(REVB_BUILD)/2_route_scratch.def \
+	  --fix-nets $(REVB_BUILD)/fix_nets.txt --out $@.next
+	@mv -f $@.next $@
+
+$(REVB_BUILD)/revb_final.odb: $(call flow_stamps,eco/revb/finish.tcl $(FLOW_COMMON) $(REVB_BUILD)/tbe_revb.def)
+	$(REVB_ENV) $(PNR) -log $(REVB_BUILD)/logs/3_finish.log eco/revb/finish.tcl
+	@grep '^finish:' $(REVB_BUILD)/logs/3_finish.log
+
+$(REVB_BUILD)/tbe_revb.gds: $(call flow_stamps,flow/gds_merge.py $(REVB_BUILD)/tbe_revb.def)
+	$(KLAYOUT_PYTHON) flow/gds_merge.py --tech $(GDS_TECH) --def $(REVB_BUILD)/tbe_revb.def \
+	  --lef $(GDS_LEFS) --gds $(GDS_CELLS) --black-box fakeram_256x128 --out $@ \
+	  > $(REVB_BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(REVB_BUILD)/logs/gds.log; exit 1; }
+	@tail -n 1 $(REVB_BUILD)/logs/gds.log
+
+# Final timing on the sign-off extractor's parasitics, one corner a session
+$(REVB_BUILD)/tbe_revb.spef: $(call flow_stamps,flow/spef.tcl $(REVB_BUILD)/tbe_revb.def $(ECO_KIT)/rcx_raised.rules)
+	$(FLOW_ENV) SPEF_DEF=$(REVB_BUILD)/tbe_revb.def SPEF_RULES=$(ECO_KIT)/rcx_raised.rules SPEF_OUT=$@ \
+	  $(EXTRACT_TOOL) flow/spef.tcl > $(REVB_BUILD)/logs/spef.log 2>&1 || { tail -n 20 $(REVB_BUILD)/logs/spef.log; exit 1; }
+
+$(REVB_BUILD)/reports/timing_%.txt: flow/final_timing.tcl $(REVB_BUILD)/tbe_revb.spef $(REVB_BUILD)/revb_final.odb
+	$(FLOW_ENV) TIMING_CORNER=$* TIMING_DB=$(REVB_BUILD)/revb_final.odb TIMING_SPEF=$(REVB_BUILD)/tbe_revb.spef \
+	  $(PNR) flow/final_timing.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	@mv -f $@.log $@
+
+revb-timing: $(REVB_BUILD)/reports/timing_slow.txt $(REVB_BUILD)/reports/timing_fast.txt
+	@grep -h '^timing' $^
+
+revb: $(REVB_BUILD)/tbe_revb.gds $(REVB_BUILD)/revb_final.netlist.v
+
+.PHONY: revb-timing revb
