@@ -27,6 +27,7 @@ include eco3/eco3.mk
 include tools/eco3.mk
 include eco/revb/revb.mk
 include tools/revb_synth.mk
+include doc/doc.mk
 
 .PHONY: help
 

@@ -233,7 +233,7 @@ That review did not check the IR drop, the SLVT share, the equivalence of
 the remapped cones, shift-mode timing, or whether round 2 still rebuilds
 with its SHA-256 once the stages of round 3 are added. These stay with the
 release run and the round's own checks (TBE specification, section 14.6).
-Run release-4 (``runs/release_4.rst``) covered them on round 3: IR drop
+Run release-4 (its record, Run release-4: release 1.3 sign-off) covered them on round 3: IR drop
 1.78% on the worst rail, SLVT share 2.53%, sign-off's comparison with the
 synthesized netlist and the own proof of the final netlist against the
 RTL, shift-mode timing in sign-off's slack check (setup +589 ps at SS,
@@ -249,6 +249,77 @@ the capture register on opposite sides of the OCV, which no clock branch
 can change. The round therefore rebuilt no branch, and its chains on input
 ports were shortened by the hold timing at FF alone (TBE specification,
 section 14.3).
+
+The plan of revision B (TBE specification, section 15) was reviewed in the
+same way, at its limits, errors and mode changes and against its budgets,
+with release 1.3's final DEF at hand. Each finding was checked against the
+RTL, the DEF or the project's requirements before the plan was fixed. The
+findings of that review are listed below, with the check or run that covers
+each.
+
+=====  ========================================  ========  ========================================  ====================================
+ID     Failing case                              Severity  Fix, or reason for none                   Covered by
+=====  ========================================  ========  ========================================  ====================================
+Q1     The plan kept each spare flip-flop's      serious   ``repeat`` is clocked from the            bench case writing ``INJECT`` with
+       clock leaf. ``spare_5_5_flop``, beside              ``INJECT`` gate and the capture register  ``repeat`` while no record is
+       the ``INJECT`` register, hangs on a leaf            from the capture gate, and a moved clock  accepted, then repeated injections,
+       of the ``RECORDS`` counter's gate, so a             pin adds both clock nets to the nets of   and the spare clock table (``make
+       ring write of ``INJECT`` = 0x4A while no            the fix. Every spare flip-flop's leaf     spare-clock-table-check``)
+       record is accepted gives it no edge,                and gate enable is listed, and the
+       ``repeat`` stays 0 and lane 2 disarms               statement that a spare flip-flop already
+       after one injection. 90 of the 114 spare            has its clock is corrected (sections
+       flip-flops hang on leaves of 63 clock               14.5, 14.7 and 15.5).
+       gates, and only 24 on free-running
+       ``clk_pipe`` leaves. The reset check
+       still passes, because reset opens every
+       gate.
+Q2     Synthesis removed the pipe-domain         serious   Two spare flip-flops. The capture         sign-off checks of the crossings and
+       capture flip-flop of write-data bit 6,              register is listed in the qualified       slack of ``tbe-revb``, and the bench
+       because revision A ignores the bit. The             crossing with its reason and timed under  case writing and reading ``INJECT``
+       only copy is the ring node's                        its bound, and both are on scan chains    bit 6
+       ``u_ring.held_data[6]``, so one spare               (sections 15.4, 15.7 and 15.8).
+       flip-flop cannot load ``repeat``. A
+       second one must capture bit 6 in the
+       pipe domain, and that path is a
+       ring-to-pipe crossing that the qualified
+       crossing of the configuration does not
+       name.
+Q3     An ECO changes RTL and tests by patches   serious   Patches in ``eco/revb/``, applied by      ``signoff lock`` and the bench of
+       on copies, and the testbench is locked.             make to copies in ``build/revb/`` and     every level, and the release run
+       A define written into the released RTL              named by ``design_revb.json``. The cases  rebuilding the released DEFs with
+       and testbench in place makes sign-off's             of revision B go into existing runs       their SHA-256
+       lock check fail on every level, and                 (section 15.4).
+       locking again would change an input of
+       the released levels. The bench already
+       has twelve runs, the most that the
+       sign-off command takes.
+Q4     The scan shift and reset checks read the  serious   Revision B writes its own chain file      scan shift and reset checks of
+       baseline's chain file. With it, the                 from the patched DEF, with the inversion  revision B, and the map's bad case
+       chain that gains a flip-flop fails the              of each hop recomputed, and a map from
+       scan shift check. With a new file that              each used spare flip-flop to the RTL
+       names ``spare_5_5_flop``, the RTL reset             register that it implements, with a bad
+       run forces and tests a register that the            case (sections 15.8 and 15.11).
+       RTL does not have, and does not compile.
+Q5     Cutting each old driver off makes each    minor     A fix may keep the old driver and         spare use by tile in the ECO note,
+       lane's change rebuild the armed                     combine new terms with it. Revision B     and the timing of the ``repeat`` net
+       flip-flop's whole next state, about nine            does so with two or three cells a lane    to the eight lanes
+       inputs and more than eight gates, more              in its own tile. The distances are
+       than one group holds. The plan's 44 to              restated (section 15.5).
+       191 um was the range of x of the armed
+       flip-flops, not their distance from
+       ``INJECT``, which is 10 to 139 um
+       (Manhattan).
+=====  ========================================  ========  ========================================  ====================================
+
+That review found the behaviour of ``repeat`` consistent with the register
+rules (disarm, arming another lane, injection on the write and on the
+retired read, double errors and the pipe-domain reset). It estimated the
+wire delay of the ``repeat`` net at about 100 ps, found 523 to 723 of the
+1,312 M6 tracks over each SRAM in use, and saw no source line numbers in
+the synthesized netlist. These were read, not run. Routing with every other
+net held, hold at FF with no new cells, and the mask comparison stay with
+revision B's patch run and its own checks (TBE specification, section
+15.11).
 
 2. Runs
 =======

@@ -261,8 +261,9 @@ alone. A group has 11 instances: two inverters, two NAND2, two NOR2, an
 AOI22, an OAI22, a buffer, a scan flip-flop and a tie-low cell that holds
 the inputs of the others low. Their names start with ``spare_`` (TBE
 specification, section 14.5). The outputs are left open. The flip-flop is
-clocked by ``clk_pipe``, its data, scan input and scan enable are tied low,
-and it is on no scan chain, so it is not in the chain list. A chip-level
+clocked from a leaf of the ``clk_pipe`` tree, behind a clock gate for 90 of
+the 114. Its data, scan input and scan enable are tied low, and it is on no
+scan chain, so it is not in the chain list. A chip-level
 netlist reader therefore sees 114 x 11 = 1,254 extra instances, all but
 the tie cells with open outputs.
 
@@ -274,7 +275,71 @@ SRAMs, with 26.0 uW of standard-cell leakage. It drops 1.72% on VDD and
 mean at SS and 10.0 ps at FF. Setup slack is +40.6 ps at SS and hold slack
 +9.2 ps at FF.
 
-10. Known limits
+10. Revision B (release 1.4)
+============================
+
+Revision B changes two register fields of the block in its metal layers
+alone (TBE specification, section 15). Its cells and their places, the
+outline, pins, pin order, pin layers and M9 supply pins are those of
+release 1.3, so the chip's floorplan, top grid and routing to the block
+stay as they are, and only the block's metal and via masks of M1 to M7 are
+new. The register fields that change are listed below.
+
+========================  ==================================  ==================================
+Field                     Revision A                          Revision B
+========================  ==================================  ==================================
+``ID`` (0x00)             0x7BE0_0100                         0x7BE0_0101
+``INJECT`` (0x04) bit 6   reserved, reads 0, writes ignored   ``repeat``: an armed injection
+                                                              stays armed after each injection
+========================  ==================================  ==================================
+
+The low byte of ``ID`` counts metal revisions. Software that needs repeated
+injection reads ``ID`` first, because revision A ignores a write of bit 6.
+The ports, their behaviour and every other register are those of revision
+A (TBE ports and registers, section 7).
+
+Revision B's views are built by ``make handoff-revb`` into a folder of their
+own, beside the views of release 1.3, which stay buildable by ``make
+handoff``. They are listed below with what changes against release 1.3.
+
+==============  ============================================================================
+View            Revision B against release 1.3
+==============  ============================================================================
+Layout          GDS with the base layers of release 1.3 and new metal and via masks of M1 to
+                M7
+Netlist         netlist of revision B, both new flip-flops on scan chains
+Abstract        block LEF, equal to release 1.3's
+Timing model    Liberty timing model for the func mode at SS, TT and FF, rebuilt from
+                revision B
+Parasitics      SPEF rebuilt from revision B with the raised M1 to M7 capacitance
+Constraints     SDC of the func and shift modes, as in release 1.3
+Pin order       equal to release 1.3's
+Scan chains     revision B's own chain list, in which chains 9 and 11 hold 1,069
+                flip-flops each
+ECO note        the masks changed, the spare cells used by tile, the nets added and cut, and
+                the register fields that changed
+==============  ============================================================================
+
+The port budgets of section 4 are unchanged. Every net outside the fix
+keeps its wiring. The fix moves two spare clock pins from one clock leaf
+to another and changes no other clock net, so the balance of section 5
+holds, and the port-register arrivals are checked again on revision B.
+The chip's clock tree is balanced with the insertion delay of revision B's
+timing model. The targets and the figures of the patch stage are listed
+below against release 1.3.
+
+==========================  ===========  ====================  =================================
+Figure                      Release 1.3  Revision B target     Revision B, patch stage
+==========================  ===========  ====================  =================================
+Setup at SS with OCV        +40.6 ps     at least +25 ps       +40.4 ps
+Hold at FF                  +9.2 ps      at least 0            +9.4 ps
+Power at TT                 89.8 mW      within 0.2 mW         to be filled from the patch run
+Static IR drop, worst rail  1.78%        within 0.05 points    to be filled from the patch run
+==========================  ===========  ====================  =================================
+
+Within these limits the top grid's share of section 6 does not change.
+
+11. Known limits
 ================
 
 The limits below hold for every view.

@@ -314,21 +314,28 @@ The registers are listed below. Addresses not listed answer with the error bit
 set and data 0. A write to a read-only register answers with the error bit set
 and changes nothing.
 
-=============  ==============  ======  ======  ==========================================
-Address        Name            Access  Domain  Contents
-=============  ==============  ======  ======  ==========================================
-0x00           ``ID``          RO      ring    0x7BE0_0100
-0x01           ``SCRATCH``     RW      ring    32 bits, reset 0
-0x02           ``RING_STATUS`` RO      ring    dropped words and lost accesses
-0x03           ``ERROR``       RO      pipe    sticky error bits
-0x04           ``INJECT``      RW      pipe    SEC-DED error injection, reset 0
-0x05           ``VERSION``     RO      pipe    versions and markers outstanding
-0x06           ``RECORDS``     RO      pipe    records accepted, 32 bits, wraps
-0x07           ``COMMITS``     RO      pipe    epochs committed, 32 bits, wraps
-0x08 to 0x0F   ``CORRECTED``   RO      pipe    corrected errors of lane 0 to 7
-0x10 to 0x17   ``STRAY``       RO      pipe    stray credits and reports of pipe 0 to 7
-0x18 to 0x1F   ``LANE``        RO      pipe    staging state of lane 0 to 7
-=============  ==============  ======  ======  ==========================================
+Two revisions of the block exist. Revision A is the block of releases 1.0 to
+1.3, and revision B, release 1.4, is the same layout changed in its metal
+layers. They differ only in ``ID`` and in bit 6 of ``INJECT``, as the tables
+below state. With ``INJECT`` bit 6 clear, revision B behaves as revision A in
+every other respect.
+
+=============  ===============  ======  ======  ==========================================
+Address        Name             Access  Domain  Contents
+=============  ===============  ======  ======  ==========================================
+0x00           ``ID``           RO      ring    0x7BE0_0100 in revision A, 0x7BE0_0101 in
+                                                revision B
+0x01           ``SCRATCH``      RW      ring    32 bits, reset 0
+0x02           ``RING_STATUS``  RO      ring    dropped words and lost accesses
+0x03           ``ERROR``        RO      pipe    sticky error bits
+0x04           ``INJECT``       RW      pipe    SEC-DED error injection, reset 0
+0x05           ``VERSION``      RO      pipe    versions and markers outstanding
+0x06           ``RECORDS``      RO      pipe    records accepted, 32 bits, wraps
+0x07           ``COMMITS``      RO      pipe    epochs committed, 32 bits, wraps
+0x08 to 0x0F   ``CORRECTED``    RO      pipe    corrected errors of lane 0 to 7
+0x10 to 0x17   ``STRAY``        RO      pipe    stray credits and reports of pipe 0 to 7
+0x18 to 0x1F   ``LANE``         RO      pipe    staging state of lane 0 to 7
+=============  ===============  ======  ======  ==========================================
 
 Every counter saturates at its largest value, except ``RECORDS`` and
 ``COMMITS``, which wrap. A register of the pipe domain is read as a snapshot
@@ -343,6 +350,9 @@ The fields of each register are listed below.
 =================  =========  ===================================================
 Register           Bits       Field
 =================  =========  ===================================================
+``ID``             [7:0]      metal revision: 0x00 in revision A, 0x01 in
+                              revision B
+``ID``             [31:8]     0x7BE001 in both revisions
 ``RING_STATUS``    [15:0]     words dropped at this node since ring reset
 ``RING_STATUS``    [23:16]    accesses reported lost since ring reset
 ``ERROR``          [7:0]      lane full: lane N holds 256 records of the open epoch
@@ -350,10 +360,13 @@ Register           Bits       Field
 ``ERROR``          [15:8]     uncorrectable: lane N read a word with two bit errors
 ``ERROR``          [16]       commits blocked, the OR of bits [15:8]
 ``INJECT``         [2:0]      lane
-``INJECT``         [3]        armed; reads 1 until the injection has been made
+``INJECT``         [3]        armed; reads 1 while the injection is armed
 ``INJECT``         [4]        double: invert both bits, else bit A alone
 ``INJECT``         [5]        on retire: invert bits of the next retired read of
                               the lane, else of the next word written to the lane
+``INJECT``         [6]        revision A: reserved, reads 0, writes ignored
+``INJECT``         [6]        revision B: repeat, the injection stays armed after
+                              each injection
 ``INJECT``         [14:8]     bit A, 0 to 127
 ``INJECT``         [22:16]    bit B, 0 to 127
 ``VERSION``        [7:0]      active version bit of pipe N
@@ -368,7 +381,18 @@ Register           Bits       Field
 
 ``ERROR`` is cleared only by a pipe-domain reset. Writing ``INJECT`` with bit 3
 set arms one injection and replaces any that is still armed. Writing it with bit
-3 clear disarms it.
+3 clear disarms it. Every write of ``INJECT`` loads all of its fields, bit 6
+included in revision B, and a pipe-domain reset clears them all.
+
+With bit 6 clear, an armed injection is made once and then disarms, so bit 3
+reads 0 after the first word written to the lane (or, with bit 5 set, after its
+first retired read). With bit 6 set, revision B leaves the injection armed
+after each injection, so every word written to the lane, or with bit 5 every
+retired read of it, is inverted at bits A and B. It stays armed, and bit 3
+reads 1, until ``INJECT`` is written with bit 3 clear, another lane is armed,
+or the pipe domain is reset. A repeated single-bit error is corrected and
+counted in ``CORRECTED`` on each read. A repeated double-bit error stops the
+lane at its first word, as section 7.3 describes.
 
 7.3 Error handling
 ------------------

@@ -22,7 +22,8 @@ The block also carries the traffic manager's 544-bit cell bus west to east
 through two flop stages, and one node of the 32-bit configuration ring. It is
 one flat level (top module ``tbe``) in ASAP7, about 50,000 instances with eight
 ``fakeram_256x128`` SRAMs, clocked at 1.0625 GHz. A second speed grade at
-1.25 GHz takes the same slot of the chip (section 13).
+1.25 GHz takes the same slot of the chip (section 13). Revision B, release
+1.4, changes two register fields in the metal layers alone (section 15).
 
 The ports, the link protocol as seen at the pins, the ring frame, the register
 map, error reporting and the outcome of each reset are specified in TBE ports
@@ -1431,18 +1432,27 @@ from west to east and rows 0 to 8 from south to north (for example
 ``spare_4_2_nand1``). Every logic input of a group is tied low to the
 group's own ``TIELOx1``, and the outputs are left open. Every cell of the
 group is dont_touch, so that repair and fill leave it as placed. The
-flip-flop's clock pin is connected to the nearest ``clk_pipe`` leaf net,
-because a flip-flop with a tied clock is an unclocked register in
-sign-off's check ``constrained``. Its data, scan input and scan enable are
-tied low like the other inputs, and it is on no scan chain. With every
+flip-flop's clock pin is connected to the nearest leaf net of the
+``clk_pipe`` tree, because a flip-flop with a tied clock is an unclocked
+register in sign-off's check ``constrained``. That leaf is often below a
+clock gate. Of the 114 spare flip-flops, 90 hang on leaves of 63 clock gates
+and only 24 on free-running leaves of ``clk_pipe`` (section 14.7). The
+flip-flop's data, scan input and scan enable are tied low like the other
+inputs, and it is on no scan chain. With every
 input low, each spare output holds a constant, which the rules of
 sign-off's check ``structure`` on constant outputs can meet. Section 14.6
 says what the configuration needs for them.
 
 A later fix uses a spare without a change to the base layers. The spare's
 inputs are cut off the tie net and wired, with its output, in the routing
-layers M1 to M7. The flip-flop already has its clock and needs only its
-data input, or a new clock net where another clock is wanted.
+layers M1 to M7. A spare flip-flop gets a clock edge only while the gate
+above its leaf is enabled, so it can stand for a register only on a leaf of
+that register's own gate, or of the free-running tree where the register is
+not gated. For example, ``spare_5_5_flop`` hangs on a leaf of the
+``RECORDS`` counter's gate, which passes an edge only when a record is
+accepted or the pipe domain is in reset. Where the leaf is the wrong one,
+the flip-flop's clock pin is cut from it and wired in metal to a leaf of the
+right gate, and both clock nets are then nets of the fix.
 
 14.6 Checks
 -----------
@@ -1483,3 +1493,469 @@ The spare groups are signed off as ordinary cells of the layout. They need
 no entry of the configuration: sign-off's checks ``structure`` and
 ``constrained`` pass with them, open outputs and clocked spare flip-flops
 included.
+
+14.7 Clock leaves of the spare flip-flops
+-----------------------------------------
+
+The clock of each spare flip-flop was traced in release 1.3's final layout
+from its clock pin up through the clock buffers to the first ``ICGx1`` cell,
+or to the ``clk_pipe`` port where no gate is met. The spare flip-flops are
+counted below by the gate above their leaf. N stands for a lane or an index.
+
+================================================  ================================  ==========
+Gate above the leaf                               Enable in the RTL                 Spare
+                                                                                    flip-flops
+================================================  ================================  ==========
+none, free-running ``clk_pipe``                   --                                24
+``u_laneN.u_buffer.g_entry[N].u_gate``            a push into the entry, or reset   23
+``u_laneN.u_tracker.g_slot[N].u_gate``            the slot allocated, appended,     14
+                                                  drained or freed, or reset
+``u_laneN.u_link.u_output_gate``                  ``send | reset``                  14
+``u_laneN.u_write_gate``                          a record for the lane, or reset   12
+``u_laneN.u_read_gate``                           ``issue_valid | reset``           7
+``u_status.gen_lane[N].u_stray_egress.u_gate``    counter ``enable``                5
+``u_status.gen_lane[N].u_stray_credit.u_gate``    counter ``enable``                5
+``u_status.u_records.u_gate``                     counter ``enable``                4
+``u_laneN.u_inject_gate``                         ``inject_arm | reset``            2
+``u_status.gen_lane[N].u_corrected.u_gate``       counter ``enable``                1
+``u_ring.u_access.u_capture_gate``                ``start``                         1
+``u_ingress.u_record_gate``                       ``issue``                         1
+``u_ingress.u_input_gate``                        ``input_enable``                  1
+================================================  ================================  ==========
+
+The 90 gated spare flip-flops sit below 63 different gates. The enable of an
+event counter's gate is the counter's own ``enable``, which is ``reset |
+(increment & ~full)``, so the ``RECORDS`` counter's leaves pass an edge only
+when a record is accepted or the pipe domain is in reset. No spare flip-flop
+hangs on a leaf of the ``INJECT`` register's gate (``u_status.u_inject_gate``).
+One hangs on a leaf of the ring access's capture gate. It is
+``spare_7_7_flop``, on the leaf that also clocks the capture registers of
+``access_write``, ``access_address[6]`` and ``access_write_data[1]``,
+``[2]``, ``[3]``, ``[5]``, ``[8]``, ``[10]`` and ``[16]`` to ``[22]``.
+
+Every spare flip-flop is listed below with its tile, the place of its lower
+left corner, its leaf net, the cell that drives that leaf, the gate above
+it and that gate's ``enable`` connection as written in the RTL. The table is
+generated from the layout (``make spare-clock-table``), and ``make
+spare-clock-table-check`` fails when the committed copy differs from it.
+
+.. include:: spare_clocks.rst
+
+
+15. Revision B by a metal-only ECO
+==================================
+
+15.1 Function
+-------------
+
+Revision B is the first change of the block made in the metal layers alone.
+It is taken on release 1.3's final layout, the recovery round's (section
+14), with the spare cells of section 14.5, and no cell is added, removed,
+resized or moved. It is signed off as level ``tbe-revb`` beside ``tbe``,
+``tbe-eco`` and ``tbe-fast``, and makes release 1.4. The released levels
+keep their RTL, testbench, databases, SHA-256 sums and figures.
+
+Revision B changes the two register fields listed below. Their behaviour is
+specified in TBE ports and registers, section 7.
+
+========================  ==================================  ========================================
+Field                     Revision A                          Revision B
+========================  ==================================  ========================================
+``ID`` (0x00)             0x7BE0_0100                         0x7BE0_0101
+``INJECT`` (0x04) bit 6   reserved, reads 0, writes ignored   ``repeat``, read and write, reset 0 by a
+                                                              pipe-domain reset
+========================  ==================================  ========================================
+
+While ``repeat`` is set, an armed injection stays armed after each
+injection, so that every word written to the chosen lane, or with bit 5
+every retired read of it, is inverted at bits A and B. It stays armed until
+``INJECT`` is written with bit 3 clear, another lane is armed, or the pipe
+domain is reset. A repeated single-bit error is corrected and counted on
+each read, and a repeated double-bit error stops the lane at its first word,
+as in revision A (section 6.3). With bit 6 clear, revision B behaves as
+revision A in every respect but ``ID``.
+
+15.2 Reason for the change
+--------------------------
+
+Revision B is a change of function requested for the block's second
+revision, not the repair of a fault. Field tests of the ECC path need a
+stream of errors on one lane. In revision A an injection is made once, and
+the next one must be armed again over the ring. A ring access to a pipe
+register takes up to 16 ring cycles (64 ns, 68 pipe cycles), in which a
+lane at full rate takes about 22 records, so at most one word in about 22
+can carry an injected error. With ``repeat`` set, every word of the lane
+carries it until software disarms the injection.
+
+The low byte of ``ID`` counts metal revisions, 0x00 for revision A and 0x01
+for revision B, so that software can tell which revision it is talking to
+before it uses ``INJECT`` bit 6. Revision A is released and its RTL is
+frozen, so the change is made on a copy of the RTL (section 15.4) and in
+metal on release 1.3's layout, which makes only the metal and via masks
+new.
+
+15.3 Rules kept
+---------------
+
+The items below stay as they are at release 1.3.
+
+- The frozen RTL, the locked testbench and every script, setting and input
+  of the released levels. The release run rebuilds their five final DEFs
+  with the SHA-256 sums recorded in run release-4.
+- Every cell of release 1.3's final DEF with its master, place and
+  orientation, fill cells included, so that no base layer changes.
+- The outline, pins, pin order and the layers M8, V8 and M9. Signals stay
+  on M1 to M7.
+- The updated kit: the raised M1 to M7 capacitance, no cell that the wider
+  reading bans, no xp33 cell.
+- The wiring of every net that is not a net of the fix, clock nets
+  included.
+
+Only the nets of the fix are routed, because a metal fix that reroutes its
+neighbours changes the timing of the whole block. The router's incremental
+mode also moves neighbours, so the nets of the fix are routed in a session
+in which every other net is held as fixed wiring, and their wires are
+spliced into the patched DEF.
+
+15.4 RTL, testbench and reference netlist
+-----------------------------------------
+
+Revision B's RTL, reference model and testbench changes are patches in
+``eco/revb/`` that make applies to copies in ``build/revb/`` (``make
+revb-sources``), and the design file ``design_revb.json`` names the copies.
+The released files are not touched, so revision A elaborates and builds as
+before. The RTL patch makes the changes listed below.
+
+==================  ======================================================================
+Module              Change
+==================  ======================================================================
+``tbe_ring_node``   ``ID_VALUE`` is 0x7BE0_0101
+``tbe_status``      register ``inject_repeat`` loaded from ``access_write_data[6]`` on the
+                    ``INJECT`` register's gated clock and reset synchronously, as the
+                    other ``INJECT`` fields are, and read back as bit 6 of ``INJECT``
+``tbe_lane``        the armed flip-flop is cleared by an injection only while
+                    ``inject_repeat`` is low, in each of the eight lanes
+``tbe``             ``inject_repeat`` wired from the status unit to the eight lanes
+==================  ======================================================================
+
+The ``repeat`` register is reset synchronously because the spare flip-flop
+(``SDFHx1``, with pins D, SI, SE, CLK and QN) has no reset pin. The pipe
+side of the ring access captures all 32 bits of the written data in both
+revisions. Synthesis removed the capture flip-flop of bit 6
+(``u_ring.u_access.access_write_data[6]``) from revision A because no logic
+reads that bit, so the only copy of bit 6 in release 1.3's layout is the
+ring node's ``u_ring.held_data[6]``. Revision B therefore needs two new
+flip-flops, the capture register of bit 6 and ``repeat``.
+
+The bench keeps its twelve runs, the most that the sign-off command takes,
+so the cases of revision B go into existing runs and every check of
+revision A stays in them. The cases are listed below.
+
+- ``ID`` reads 0x7BE0_0101.
+- ``INJECT`` bit 6 is written and read back.
+- ``repeat`` with a single-bit error on the write: every word of the lane is
+  corrected and counted on its shadow and its retired read until the
+  injection is disarmed.
+- ``repeat`` with the injection on the retired read.
+- ``repeat`` with a double-bit error, which stops the lane at its first
+  word.
+- Disarm by a write of ``INJECT`` with bit 3 clear, and by arming another
+  lane.
+- A pipe-domain reset clearing ``repeat`` and the armed state.
+- ``INJECT`` written with ``repeat`` set while no record is accepted, so that
+  no gated clock other than the ``INJECT`` register's runs, followed by
+  repeated injections (section 14.7).
+
+Revision B's RTL must be covered to 90% of its lines and branches, and the
+mutants of the new logic must be killed, in the sign-off run of
+``tbe-revb``.
+
+Revision B's RTL is synthesized with the baseline's synthesis settings,
+registers keeping their names, into the reference netlist of ``tbe-revb``.
+No layout is built from it. Sign-off compares the patched layout's netlist
+with it.
+
+15.5 Construction from spare cells
+----------------------------------
+
+Each change is built from spare cells in the tiles nearest to the logic
+that it joins. Where a register input changes, the old driver is kept and
+the new term is combined with it, which keeps each lane's change within the
+group of its own tile, two or three cells. Cutting the old driver off
+instead would rebuild the armed flip-flop's whole next state, about nine
+inputs and more than eight gates, which is more than one group holds. The
+inputs of every used spare cell are cut off the tie net of its group.
+
+The logic at each register input is listed below. In the last column, old
+is the value of the input's driver in release 1.3, and reset is the pipe
+domain's synchronized reset.
+
+==================================  ====================================  ====================================
+Register                            Clock                                 Input in revision B
+==================================  ====================================  ====================================
+capture of write-data bit 6 (new)   capture gate,                         ``u_ring.held_data[6]``
+                                    ``u_ring.u_access.u_capture_gate``
+``repeat`` (new)                    ``INJECT`` gate,                      captured bit 6 and not reset
+                                    ``u_status.u_inject_gate``
+armed flip-flop of each lane        ``clk_pipe``, as in revision A        old, or armed and ``repeat`` and not
+                                                                          disarm and not reset
+``INJECT`` read, snapshot bit 6     snapshot gate, as in revision A       old, or ``INJECT`` addressed and
+                                                                          ``repeat``
+ring reply data bit 0               reply gate, as in revision A          old, or a local read of ``ID``
+==================================  ====================================  ====================================
+
+The cells that build each change are listed below. The spare flip-flop has
+only the inverted output QN, and so has every register of the netlist, so
+the true and inverted forms of each signal are taken where they are found.
+
+========================  ============================================================================
+Change                    Construction
+========================  ============================================================================
+``repeat``                ``spare_5_5_flop``, clock pin moved from ``clknet_leaf_1__017361_`` (the
+                          ``RECORDS`` counter's gate) to ``clknet_leaf_0__017359_``, the leaf of the
+                          ``INJECT`` gate that clocks ``inject_double`` and ``inject_on_retire``. D is
+                          a NOR2 of the capture register's QN and the pipe reset (net ``net7507``, the
+                          clear of those two fields).
+capture of bit 6          ``spare_5_6_flop``, clock pin moved from the free-running leaf
+                          ``clknet_leaf_115_clk_pipe_port13668`` to the capture gate's leaf of
+                          ``access_write_data[12]``, 2 um away. D is an inverter of the QN of
+                          ``u_ring.held_data[6]``.
+armed flip-flop, lane N   The next state is reset_n and (arm or hold), with an AO22 pairing reset_n
+                          with arm. Its arm pin is cut and fed by an OAI22 of (repeat_n or keep_n) and
+                          arm_n, which is arm or (``repeat`` and armed and not disarm). arm_n is an
+                          inverter of the old arm net, and keep_n a NAND2 of the lane's armed and
+                          disarm_n nets. Lanes 3 and 4 take an existing net of the same function as
+                          keep_n (``remap__13473_``, ``remap__13469_``).
+``INJECT`` read bit 6     An OAI22 of (repeat_n or select_n) and old_n drives D of
+                          ``u_status.access_read_data[6]``, where old_n is an inverter of the old D
+                          net and select_n (``_021357_``) is low exactly when ``access_address`` is
+                          0x04.
+``ID`` bit 0              A NAND2 of old_n and ``remap__01476_`` drives D of ``u_ring.reply_data[0]``,
+                          where old_n is an inverter of the old D net and ``remap__01476_`` is low
+                          exactly when a data word of a local read of address 0x00 is taken.
+``repeat`` to the lanes   repeat_n, the QN of the ``repeat`` flip-flop, reaches the snapshot and the
+                          eight lanes through a tree of six spare ``BUFx2`` cells in two levels, near
+                          the ``INJECT`` register and then west, east and south.
+========================  ============================================================================
+
+The select nets of the ``INJECT`` read and of ``ID`` were found in release
+1.3's netlist by simulating candidate nets against the decode that each
+change needs, and the equivalence checks of section 15.11 cover them. The
+``repeat`` net runs from the ``INJECT`` register near x = 117 um, y = 123 um
+to the armed flip-flops of the eight lanes at x = 44 to 191 um on both long
+sides, 10 to 139 um away (Manhattan). One spare ``BUFx2`` drives about 90 um
+of wire within the slew limit of 227 ps at SS, and a single buffer for all
+lanes gave 327 ps, so the tree has two levels.
+
+Both clock pins are moved. No spare flip-flop hangs on a leaf of the
+``INJECT`` gate, and the one on a leaf of the capture gate,
+``spare_7_7_flop``, lies about 43 um from ``access_write_data[12]``, where
+``spare_5_6_flop`` lies 2 um from it (section 14.7). The four clock leaves
+involved are nets of the fix.
+
+15.6 Spare cells, nets and masks
+--------------------------------
+
+The fix uses 36 spare cells in 12 groups, which are listed below by tile.
+The other 102 groups stay complete on their tie nets.
+
+======  ==================================  ====================================================
+Tile    Cells used                          Function
+======  ==================================  ====================================================
+5,5     flop, nor0, buf, inv0, nand0, oai   ``repeat`` and its D, first buffer of ``repeat``,
+                                            lane 2
+5,6     flop, inv0, oai                     capture of bit 6, read of ``INJECT`` bit 6
+5,7     inv0, inv1, nand0                   D of the capture of bit 6, ``ID`` bit 0
+7,5     buf                                 buffer of ``repeat``, east trunk
+5,4     buf                                 buffer of ``repeat``, south trunk
+3,5     buf, inv0, nand0, oai               buffer of ``repeat``, west, and lane 1
+9,5     buf, inv0, oai                      buffer of ``repeat``, east, and lane 3
+5,3     buf, inv0, nand0, oai               buffer of ``repeat``, south, and lane 5
+2,4     inv0, nand0, oai                    lane 0
+3,3     inv0, oai                           lane 4
+6,2     inv0, nand0, oai                    lane 6
+9,2     inv0, nand0, oai                    lane 7
+======  ==================================  ====================================================
+
+The fix has 84 nets, which are listed below by kind. Sign-off's ``frozen``
+check must find these nets rerouted and no other.
+
+==============  ======  ========================================================================
+Kind            Nets    Change
+==============  ======  ========================================================================
+new             36      added, named ``revb_*``
+tie nets        12      ``spare_<column>_<row>_low`` of the 12 groups, the pins of the used
+                        cells cut off
+clock leaves    4       ``clknet_leaf_1__017361_`` and ``clknet_leaf_115_clk_pipe_port13668``
+                        lose a spare clock pin, ``clknet_leaf_0__017359_`` and
+                        ``clkbuf_leaf_2__017370__stage1_net`` gain one
+scan            4       the hops into ``u_status.inject_lane[2]`` (``net28041``) and
+                        ``access_write_data[12]`` (``_009081_``) end at the new flip-flops, and
+                        the scan enable nets ``net25016`` and ``net830`` gain a pin
+cut inputs      10      the arm nets of the eight lanes (``_023973_`` to ``_024001_``) and the
+                        old D nets of the snapshot bit 6 and reply bit 0 (``_029234_``,
+                        ``_028842_``) leave their gate or register and drive a spare inverter
+tapped          18      existing nets that gain a spare input: armed (``_047837_`` to
+                        ``_047851_``) and disarm_n (``_015516_`` to ``_015523_``, ``net2400``)
+                        of six lanes, ``remap__13469_``, ``remap__13473_``, ``_021357_``,
+                        ``remap__01476_``, ``net7507`` and ``_008395_``, the QN of
+                        ``u_ring.held_data[6]``
+==============  ======  ========================================================================
+
+The masks are compared layer by layer between the GDS of release 1.3 and
+that of revision B. Only the metal layers M1 to M7 and the via layers V1 to
+V6 between them may differ, and V0, V7, M8, V8, M9 and every base layer
+must be equal. The layers that differ are to be filled from the patch run.
+
+15.7 Ring-to-pipe crossing
+--------------------------
+
+The new capture register, ``spare_5_6_flop``, takes ``u_ring.held_data[6]``
+from the ring domain into the pipe domain, as the capture registers of the
+other write-data bits do. It is added to the destinations of the qualified
+ring-to-pipe crossing from ``u_ring.held_write``, ``u_ring.held_command`` and
+``u_ring.held_data`` in the sign-off configuration of revision B, by its
+instance name, with that crossing's reason. The ring node holds
+``held_data`` steady while its request level is high, and the register loads
+only on the capture gate's clock, whose enable ``start`` follows the
+synchronized request. Its path is bounded, as every ring-to-pipe path is,
+by the crossing's maximum delay of one pipe period, 941 ps (section 7.4).
+The path takes 152.8 ps and meets the bound with 749.4 ps of slack.
+
+15.8 Scan
+---------
+
+Both new flip-flops are stitched into scan chains in metal, so scan stays
+full and the block keeps 16 chains. Each is inserted just ahead of a
+neighbour on its own clock leaf. It takes that neighbour's scan input and
+scan enable, and the neighbour's SI moves to its QN. The kit's scan
+flip-flop has only QN, so the insertion inverts every later stage of the
+chain. Revision B therefore writes its own chain file from the patched DEF,
+with the inversion of each hop recomputed, and every chain must shift its
+new length. The two chains that change are listed below.
+
+======  ================================  ==========================================  ========  ==============
+Chain   Flip-flop                         Inserted ahead of                           Position  Length
+======  ================================  ==========================================  ========  ==============
+9       ``spare_5_5_flop`` (``repeat``)   ``u_status.inject_lane[2]``                 221       1,068 to 1,069
+11      ``spare_5_6_flop`` (capture)      ``u_ring.u_access.access_write_data[12]``   803       1,068 to 1,069
+======  ================================  ==========================================  ========  ==============
+
+Both new flip-flops are clocked through clock gates, which ``scan_en``
+enables in shift mode as it enables every gate (section 9).
+
+15.9 Patch stage
+----------------
+
+The fix is a scripted stage on release 1.3's final database, which writes
+into ``build/revb``. Its steps are listed below in order.
+
+============  ============================================================================
+Step          Work
+============  ============================================================================
+Connections   spare inputs cut off their tie nets, new connections, moved clock pins and
+              scan hops made on release 1.3's final database, and the wiring of every net
+              whose pins change removed
+Routing       in a separate session, every other net held as fixed wiring, shape for
+              shape, while the nets of the fix alone are routed and antenna faults are
+              cured in metal alone
+Splice        the wiring of the nets of the fix copied into the connected DEF, every other
+              line of which stays as it is
+Finish        DRC and antenna check, database, netlist, parasitics and GDS, fill unchanged
+============  ============================================================================
+
+The stage's own timing, on the sign-off extractor's parasitics with the
+raised M1 to M7 capacitance, is listed below.
+
+==========================================  ==============================================
+Figure                                      Revision B, patch stage
+==========================================  ==============================================
+Setup at SS with OCV                        +40.4 ps
+Hold at FF                                  +9.4 ps
+Capture path from ``u_ring.held_data[6]``   152.8 ps, slack 749.4 ps
+Worst slew on a net of the fix              193.5 ps (``revb_repeat_n``) against 227 ps
+DRC and antenna faults                      0 and 0
+==========================================  ==============================================
+
+The six spare buffers of the ``repeat`` tree serve the slew limit, and no
+further buffer was needed for setup or hold. A check that needs an entry
+for a used spare cell gets one in the sign-off configuration of revision B,
+with its reason.
+
+15.10 Targets
+-------------
+
+The targets of revision B are listed below against release 1.3 (run
+signoff-eco-3). Every other target of the block holds as released.
+
+============================================  ====================  ========================================
+Figure                                        Release 1.3           Revision B target
+============================================  ====================  ========================================
+Cells added, removed, resized or moved        --                    0
+Nets rerouted                                 --                    the nets of the fix alone, listed by
+                                                                    name
+Masks changed                                 --                    metal and via layers of M1 to M7 alone,
+                                                                    listed
+Setup at SS with OCV, raised extraction       +40.6 ps              at least +25 ps
+Hold at FF                                    +9.2 ps               at least 0
+Ring-to-pipe bound on the new capture path    --                    met
+Scan chains                                   16                    16, both new flip-flops on them, each
+                                                                    chain shifting its new length
+Equivalence of the final netlist              to revision A's RTL   to revision B's RTL, and a proof against
+                                                                    revision A's RTL ends in a
+                                                                    counterexample
+Gate-level runs of the bench                  12 of 12              12 of 12, revision B's bench on revision
+                                                                    B's netlist
+Spare groups left complete                    114                   reported by tile, used cells listed by
+                                                                    name
+Power at TT                                   89.8 mW               within 0.2 mW of release 1.3
+Static IR drop, worst rail                    1.78%                 within 0.05 points of release 1.3
+Other targets                                 as released           as released: SLVT share, banned cells,
+                                                                    port budgets, throughput, latency, DRC,
+                                                                    LVS and clock gating
+============================================  ====================  ========================================
+
+15.11 Checks
+------------
+
+Revision B is signed off by its own configuration,
+``signoff/tbe_revb.toml``. It includes the same locked limits, reads
+``design_revb.json``, and takes the corners and rules of the updated kit as
+``tbe-eco`` does. Its reference netlist is revision B's synthesized netlist
+(section 15.4), and its ``[frozen]`` table starts from release 1.3's final
+DEF and keeps the base layers, ports, pins, pin order and outline, and the
+layers M8, V8 and M9.
+
+The own checks of revision B run on its final netlist and layout. They are
+listed below.
+
+======================  ======================================================================
+Check                   Passes when
+======================  ======================================================================
+Scan shift              all 16 chains shift their new lengths, read from revision B's own
+                        chain file
+Reset                   no control output or reset register unknown after reset, with each
+                        used spare flip-flop mapped to the RTL register that it implements
+SLVT share              at most 32% of instances
+Banned cells            no instance of a cell that the wider reading bans, xp33 cells included
+Frozen                  SRAMs, ports and bus flip-flops as in the baseline
+Equivalence             final netlist equal to revision B's RTL, and the same proof against
+                        revision A's RTL ending in a counterexample
+Hold cells              at most 1,400 on input-port paths, and no HB cell outside hold repair
+Port-register arrival   within 25 ps of the mean at SS and at FF
+Spare use               used spare cells connected as listed by name, and every other group
+                        complete
+Masks                   only metal and via layers of M1 to M7 differ from release 1.3's GDS
+Spare clock table       the committed table of section 14.7 equal to the one generated from
+                        release 1.3's final DEF
+======================  ======================================================================
+
+The reset check of the RTL needs the map, because the RTL has no spare
+flip-flop by name. The map's bad case points a spare at the wrong register.
+The mask comparison's bad case moves one cell, which must show a base layer
+changed.
+
+``make signoff`` signs off ``tbe``, ``tbe-eco``, ``tbe-fast`` and
+``tbe-revb`` side by side and runs every own check on the four final
+netlists. ``make handoff-revb`` builds revision B's views with a short ECO
+note for chip integration (TBE integration notes, section 10).

@@ -115,6 +115,14 @@ from   = ["u_ring.held_write", "u_ring.held_command", "u_ring.held_data"]
 to     = ["u_ring.u_access.access_write", "u_ring.u_access.access_address", "u_ring.u_access.access_write_data"]
 reason = "held by the ring node while its request level is high; the pipe side loads them through a clock gate enabled by the synchronized request"
 
+# Revision B's capture of write-data bit 6 is a spare flip-flop, which
+# keeps its layout name; it stands for u_ring.u_access.access_write_data[6].
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.held_data"]
+to     = ["spare_5_6_flop"]
+reason = "write-data bit 6 of the held ring request, captured by the spare flip-flop that implements access_write_data[6]; it hangs on the capture gate's leaf, so it loads only when the synchronized request opens that gate, as the other capture registers do"
+
 [[crossing]]
 scheme = "qualified"
 from   = ["u_status.access_read_data", "u_status.access_error"]
