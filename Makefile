@@ -27,6 +27,8 @@ include eco3/eco3.mk
 include tools/eco3.mk
 include eco/revb/revb.mk
 include tools/revb_synth.mk
+include checks/revb_checks.mk
+include tools/revb.mk
 include doc/doc.mk
 
 .PHONY: help
@@ -96,6 +98,7 @@ SIGNOFF_ARGS    ?=
 SIGNOFF_OUT      := $(BUILD)/signoff/tbe
 ECO_SIGNOFF_OUT  := $(BUILD)/signoff/tbe_eco
 FAST_SIGNOFF_OUT := $(BUILD)/signoff/tbe_fast
+REVB_SIGNOFF_OUT := $(BUILD)/signoff/tbe_revb
 FINAL_NETLIST    := $(FLOW_BUILD)/9_final.netlist.v
 ECO_NETLIST      := $(ECO3_BUILD)/eco_final.netlist.v
 FAST_FINAL_NETLIST := $(FAST_BUILD)/9_final.netlist.v
@@ -104,6 +107,8 @@ BASELINE_VIEWS := $(FLOW_BUILD)/tbe_final.def $(FLOW_BUILD)/tbe_final.gds $(FINA
 ECO_FINAL      := $(ECO3_BUILD)/tbe_eco.def $(ECO3_BUILD)/tbe_eco.gds $(ECO_NETLIST) $(ECO3_BUILD)/tbe_eco.spef \
                   $(ECO2_BUILD)/tbe_eco.def $(ECO_VIEWS) $(ECO2_VIEWS)
 FAST_FINAL     := $(FAST_BUILD)/tbe_fast.def $(FAST_BUILD)/tbe_fast.gds $(FAST_FINAL_NETLIST) $(FAST_BUILD)/6_place.odb
+REVB_FINAL     := $(REVB_BUILD)/tbe_revb.def $(REVB_BUILD)/tbe_revb.gds $(REVB_BUILD)/revb_final.netlist.v \
+                  $(REVB_BUILD)/revb_final.odb $(REVB_BUILD)/tbe_revb.spef $(REVB_SYNTH_DIR)/tbe.v $(REVB_RTL) $(REVB_BENCH)
 
 # $(call signoff_run,CONFIGURATION,OUT)
 signoff_run = { signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(2) > $(2).log 2>&1; echo $$? > $(2).status; }
@@ -111,17 +116,19 @@ signoff_run = { signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(2) >
 # $(call own_checks_run,NETLIST,DEF,LOG)
 own_checks_run = $(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(1) SLVT_INPUT=$(2) > $(3) 2>&1
 
-# The baseline, the kit-update ECO and the 1.25 GHz grade are signed off
-# side by side, each by the whole sign-off run, and then the own checks
-# run on the three final netlists. Anything failing fails the target,
-# after all have run.
-signoff: $(BASELINE_VIEWS) $(ECO_FINAL) $(FAST_FINAL)
+# The baseline, the kit-update ECO, the 1.25 GHz grade and revision B are
+# signed off side by side, each by the whole sign-off run, and then the own
+# checks run on the four final netlists. Anything failing fails the
+# target, after all have run.
+signoff: $(BASELINE_VIEWS) $(ECO_FINAL) $(FAST_FINAL) $(REVB_FINAL)
 	@mkdir -p $(BUILD)/signoff
 	$(call signoff_run,signoff/tbe.toml,$(SIGNOFF_OUT)) & \
 	$(call signoff_run,signoff/tbe_eco.toml,$(ECO_SIGNOFF_OUT)) & \
 	$(call signoff_run,signoff/tbe_fast.toml,$(FAST_SIGNOFF_OUT)) & \
+	$(call signoff_run,signoff/tbe_revb.toml,$(REVB_SIGNOFF_OUT)) & \
 	wait
-	@tail -n 40 $(SIGNOFF_OUT).log; tail -n 40 $(ECO_SIGNOFF_OUT).log; tail -n 40 $(FAST_SIGNOFF_OUT).log
+	@tail -n 40 $(SIGNOFF_OUT).log; tail -n 40 $(ECO_SIGNOFF_OUT).log; tail -n 40 $(FAST_SIGNOFF_OUT).log; \
+	  tail -n 40 $(REVB_SIGNOFF_OUT).log
 	@failed=0; \
 	$(call own_checks_run,$(FINAL_NETLIST),$(FLOW_BUILD)/tbe_final.def,$(BUILD)/signoff/own_baseline.log) || failed=1; \
 	$(call own_checks_run,$(ECO_NETLIST),$(ECO3_BUILD)/tbe_eco.def,$(BUILD)/signoff/own_eco.log) || failed=1; \
@@ -134,13 +141,14 @@ signoff: $(BASELINE_VIEWS) $(ECO_FINAL) $(FAST_FINAL)
 	$(MAKE) --no-print-directory port-clocks > $(BUILD)/signoff/port_clocks_eco.log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory spare-check > $(BUILD)/signoff/spare_eco.log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory fast-own-checks > $(BUILD)/signoff/own_fast.log 2>&1 || failed=1; \
+	$(MAKE) --no-print-directory revb-own-checks > $(BUILD)/signoff/own_revb.log 2>&1 || failed=1; \
 	grep -h -E '^(SCAN SHIFT|RESET XCHECK|SLVT|BANNED|FROZEN|HOLD CELLS|PORT CLOCKS|SPARE) |Verdict|^fast|passed,|^FAIL' \
 	  $(BUILD)/signoff/own_baseline.log $(BUILD)/signoff/own_eco.log $(BUILD)/signoff/banned_eco.log \
 	  $(BUILD)/signoff/frozen_eco.log $(BUILD)/signoff/frozen_round.log $(BUILD)/signoff/equiv_eco.log \
 	  $(BUILD)/signoff/hold_eco.log $(BUILD)/signoff/port_clocks_eco.log $(BUILD)/signoff/spare_eco.log \
-	  $(BUILD)/signoff/own_fast.log; \
+	  $(BUILD)/signoff/own_fast.log $(BUILD)/signoff/own_revb.log; \
 	exit $$(( $$(cat $(SIGNOFF_OUT).status) | $$(cat $(ECO_SIGNOFF_OUT).status) | \
-	          $$(cat $(FAST_SIGNOFF_OUT).status) | failed ))
+	          $$(cat $(FAST_SIGNOFF_OUT).status) | $$(cat $(REVB_SIGNOFF_OUT).status) | failed ))
 
 # The post-ECO netlist against the RTL
 eco-equiv: $(ECO_NETLIST)

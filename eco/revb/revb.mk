@@ -93,3 +93,29 @@ revb-timing: $(REVB_BUILD)/reports/timing_slow.txt $(REVB_BUILD)/reports/timing_
 revb: $(REVB_BUILD)/tbe_revb.gds $(REVB_BUILD)/revb_final.netlist.v
 
 .PHONY: revb-timing revb
+
+# ==================================================================
+# Hand-off views
+# ==================================================================
+
+# Revision B's views come from its own database with the hand-off script
+# of the released levels. The block's abstract must equal release 1.3's,
+# since no pin, outline or blockage may change.
+REVB_HANDOFF_DIR := $(BUILD)/handoff_revb
+REVB_HANDOFF_FILES := $(addprefix $(REVB_HANDOFF_DIR)/,tbe.lef tbe.v tbe_func.sdc tbe_shift.sdc \
+                        tbe_ss.lib tbe_tt.lib tbe_ff.lib tbe_ss.spef tbe_tt.spef tbe_ff.spef tbe.gds pin_order.txt)
+REVB_CHAIN_FILE ?= $(REVB_BUILD)/scan_chains.txt
+REVB_MASK_LOG   ?= $(BUILD)/checks/revb/masks/revb.log
+
+handoff-revb: released-handoff $(REVB_BUILD)/revb_final.odb $(REVB_BUILD)/tbe_revb.gds $(REVB_BUILD)/tbe_revb.spef
+	$(MAKE) --no-print-directory revb-chains revb-masks
+	$(MAKE) --no-print-directory $(REVB_HANDOFF_FILES) HANDOFF_DIR=$(REVB_HANDOFF_DIR) \
+	  HANDOFF_SOURCE=$(REVB_BUILD)/revb_final.odb HANDOFF_GDS=$(REVB_BUILD)/tbe_revb.gds \
+	  HANDOFF_SPEF=$(REVB_BUILD)/tbe_revb.spef
+	cp $(REVB_CHAIN_FILE) $(REVB_HANDOFF_DIR)/scan_chains.txt
+	@cmp $(HANDOFF_DIR)/tbe.lef $(REVB_HANDOFF_DIR)/tbe.lef \
+	  && echo "handoff-revb: tbe.lef equals release 1.3's ($(HANDOFF_DIR)/tbe.lef)"
+	python3 eco/revb/eco_note.py --before $(ECO3_BUILD)/tbe_eco.def --after $(REVB_BUILD)/tbe_revb.def \
+	  --spares eco/revb/spares_used.txt --masks $(REVB_MASK_LOG) --out $(REVB_HANDOFF_DIR)/eco_note.rst
+
+.PHONY: handoff-revb
