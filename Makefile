@@ -47,7 +47,7 @@ FLOW_CHECK_ENV = $(FLOW_ENV) PLACED_DEF=$(PLACED_DEF) FLOW_LOGS=$(FLOW_BUILD)/lo
 
 test: ci-signoff flow-check flow-check-bad placed-equiv early-signoff floorplan-check floorplan-check-bad \
       eco-kit-doc-check eco-kit-doc-check-bad banned-count-bad banned-count-wide-bad hold-cells-bad spare-check-bad \
-      fast-test
+      fast-test revb-test
 	@echo "test: passed"
 
 ci-signoff:
@@ -87,7 +87,25 @@ early-signoff: $(FLOW_BUILD)/6_place.odb
 	signoff run signoff/tbe.toml --early $(PLACED_DEF) --out $(CI_BUILD)/early \
 	  > $(CI_BUILD)/early.log 2>&1; status=$$?; tail -n 12 $(CI_BUILD)/early.log; exit $$status
 
-.PHONY: test ci-signoff flow-check flow-check-bad placed-equiv early-signoff
+# Revision B: its patches apply, its bench, coverage and mutants pass on
+# its RTL, and its constraints hold on its reference netlist. Its layout
+# needs release 1.3's, which CI does not build, so only the spare use
+# check's bad cases, which need no layout, run here.
+revb-ci-signoff: $(REVB_BUILD)/sources.stamp
+	@mkdir -p $(CI_BUILD)
+	signoff run signoff/tbe_revb.toml --only $(CI_SIGNOFF_ONLY) --out $(CI_BUILD)/revb_signoff \
+	  > $(CI_BUILD)/revb_signoff.log 2>&1; status=$$?; tail -n 12 $(CI_BUILD)/revb_signoff.log; exit $$status
+
+revb-early-signoff: $(REVB_SYNTH_DIR)/tbe.v
+	@mkdir -p $(CI_BUILD)
+	signoff run signoff/tbe_revb.toml --early $(REVB_SYNTH_DIR)/tbe.v --out $(CI_BUILD)/revb_early \
+	  > $(CI_BUILD)/revb_early.log 2>&1; status=$$?; tail -n 12 $(CI_BUILD)/revb_early.log; exit $$status
+
+revb-test: revb-ci-signoff revb-early-signoff revb-spare-use-bad
+	@echo "revb-test: passed"
+
+.PHONY: test ci-signoff flow-check flow-check-bad placed-equiv early-signoff revb-ci-signoff \
+        revb-early-signoff revb-test
 
 # ------------------------------------------------------------------
 # Sign-off
@@ -142,7 +160,7 @@ signoff: $(BASELINE_VIEWS) $(ECO_FINAL) $(FAST_FINAL) $(REVB_FINAL)
 	$(MAKE) --no-print-directory spare-check > $(BUILD)/signoff/spare_eco.log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory fast-own-checks > $(BUILD)/signoff/own_fast.log 2>&1 || failed=1; \
 	$(MAKE) --no-print-directory revb-own-checks > $(BUILD)/signoff/own_revb.log 2>&1 || failed=1; \
-	grep -h -E '^(SCAN SHIFT|RESET XCHECK|SLVT|BANNED|FROZEN|HOLD CELLS|PORT CLOCKS|SPARE) |Verdict|^fast|passed,|^FAIL' \
+	grep -h -E '^(SCAN SHIFT|RESET XCHECK|SLVT|BANNED|FROZEN|HOLD CELLS|PORT CLOCKS|SPARE) |Verdict|^fast|^revb-|^revision B|passed,|^FAIL' \
 	  $(BUILD)/signoff/own_baseline.log $(BUILD)/signoff/own_eco.log $(BUILD)/signoff/banned_eco.log \
 	  $(BUILD)/signoff/frozen_eco.log $(BUILD)/signoff/frozen_round.log $(BUILD)/signoff/equiv_eco.log \
 	  $(BUILD)/signoff/hold_eco.log $(BUILD)/signoff/port_clocks_eco.log $(BUILD)/signoff/spare_eco.log \
