@@ -325,16 +325,16 @@ keeps its wiring. The fix moves two spare clock pins from one clock leaf
 to another and changes no other clock net, so the balance of section 5
 holds, and the port-register arrivals are checked again on revision B.
 The chip's clock tree is balanced with the insertion delay of revision B's
-timing model. The targets and the figures of the patch stage are listed
-below against release 1.3.
+timing model. The targets and the sign-off figures are listed below against
+release 1.3.
 
 ==========================  ===========  ====================  =================================
-Figure                      Release 1.3  Revision B target     Revision B, patch stage
+Figure                      Release 1.3  Revision B target     Revision B, run signoff-revb-1
 ==========================  ===========  ====================  =================================
-Setup at SS with OCV        +40.6 ps     at least +25 ps       +40.4 ps
-Hold at FF                  +9.2 ps      at least 0            +9.4 ps
-Power at TT                 89.8 mW      within 0.2 mW         to be filled from the patch run
-Static IR drop, worst rail  1.78%        within 0.05 points    to be filled from the patch run
+Setup at SS with OCV        +40.6 ps     at least +25 ps       +40.3 ps
+Hold at FF                  +9.2 ps      at least 0            +9.3 ps
+Power at TT                 89.8 mW      within 0.2 mW         89.8 mW
+Static IR drop, worst rail  1.78%        within 0.05 points    1.78% (VSS), 1.72% (VDD)
 ==========================  ===========  ====================  =================================
 
 Within these limits the top grid's share of section 6 does not change.

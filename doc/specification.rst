@@ -1805,7 +1805,10 @@ tapped          18      existing nets that gain a spare input: armed (``_047837_
 The masks are compared layer by layer between the GDS of release 1.3 and
 that of revision B. Only the metal layers M1 to M7 and the via layers V1 to
 V6 between them may differ, and V0, V7, M8, V8, M9 and every base layer
-must be equal. The layers that differ are to be filled from the patch run.
+must be equal. On revision B's layout the metal layers M2 to M7 and the
+via layers V1 to V6 differ, every other layer and all 194,919 cell
+references are equal, and M1 reads equal because its 41 new shapes merge
+into existing M1 shapes.
 
 15.7 Ring-to-pipe crossing
 --------------------------

@@ -58,4 +58,5 @@ signoff-eco-3a      617c252   sign-off, equiv    +43.4      0          +8.6     
 signoff-eco-3       d73d63b   sign-off           +40.6      0          +9.2      0         0          22,236    `Recovery sign-off <signoff_eco_3.rst>`_
 release-4           81ee55d   release sign-off   +40.6      0          +9.2      0         0          22,236    `Release 1.3 <release_4.rst>`_
 revb-1              b433739   patch, --only      +40.3      0          +9.3      0         0          22,236    `Revision B patch <revb_1.rst>`_
+signoff-revb-1      5fe99d0   sign-off, record   +40.3      0          +9.3      0         0          22,236    `Revision B sign-off <signoff_revb_1.rst>`_
 ==================  ========  =================  =========  =========  ========  ========  =========  ========  ================================
