@@ -113,9 +113,17 @@ handoff-revb: released-handoff $(REVB_BUILD)/revb_final.odb $(REVB_BUILD)/tbe_re
 	  HANDOFF_SOURCE=$(REVB_BUILD)/revb_final.odb HANDOFF_GDS=$(REVB_BUILD)/tbe_revb.gds \
 	  HANDOFF_SPEF=$(REVB_BUILD)/tbe_revb.spef
 	cp $(REVB_CHAIN_FILE) $(REVB_HANDOFF_DIR)/scan_chains.txt
-	@cmp $(HANDOFF_DIR)/tbe.lef $(REVB_HANDOFF_DIR)/tbe.lef \
-	  && echo "handoff-revb: tbe.lef equals release 1.3's ($(HANDOFF_DIR)/tbe.lef)"
+	python3 eco/revb/lef_compare.py $(HANDOFF_DIR)/tbe.lef $(REVB_HANDOFF_DIR)/tbe.lef
 	python3 eco/revb/eco_note.py --before $(ECO3_BUILD)/tbe_eco.def --after $(REVB_BUILD)/tbe_revb.def \
 	  --spares eco/revb/spares_used.txt --masks $(REVB_MASK_LOG) --out $(REVB_HANDOFF_DIR)/eco_note.rst
 
-.PHONY: handoff-revb
+# One M9 strap of VDD widened by a nanometre must be found.
+handoff-revb-lef-bad: eco/revb/lef_compare.py
+	@mkdir -p $(REVB_HANDOFF_DIR)/bad
+	sed '0,/RECT  248.56 2.151 250.16 169.569/s//RECT  248.56 2.151 250.16 169.570/' \
+	  $(HANDOFF_DIR)/tbe.lef > $(REVB_HANDOFF_DIR)/bad/strap_wider.lef
+	@if python3 eco/revb/lef_compare.py $(HANDOFF_DIR)/tbe.lef $(REVB_HANDOFF_DIR)/bad/strap_wider.lef \
+	  > $(REVB_HANDOFF_DIR)/bad/strap_wider.log; then echo "LEF comparison passed a changed strap"; exit 1; fi
+	@grep '^FAIL  pin VDD differs' $(REVB_HANDOFF_DIR)/bad/strap_wider.log
+
+.PHONY: handoff-revb handoff-revb-lef-bad
