@@ -79,5 +79,10 @@ layout (run signoff-revb-1r). The rows of the other levels are unchanged.
 =======
 
 Mutant 14 of the ring handshake survives, as in every level before. The
+run's draw of 30 mutants held none of revision B's new logic. Draws with
+seeds 2 to 5, run with ``--only coverage,mutants`` outside this run, held
+two mutants of the new logic (the repeat gate of a lane's armed clear
+inverted, and write-data bit 6 stuck at 1 in the repeat register), and both
+were caught. Their survivors, ten in all, are in revision A's logic. The
 run was made before the release run, so the whole chain from a clean
 checkout (release 1.4) is still to be run.
