@@ -324,7 +324,7 @@
 +    return (count + 1) / 2;
 +  endfunction
 +
-+  // Writes seen on one link since `first`
++  // Waits for `count` writes on one link after its first `first`
 +  task automatic wait_writes(int pipe, int first, int count);
 +    int waited = 0;
 +    while (write_edges[pipe].size() < first + count && waited < 2000) begin
