@@ -56,3 +56,22 @@ tbe-fast,setup_slack_ns,0.011714
 tbe-fast,synth_cells,53570
 tbe-fast,timed_endpoints,73112
 tbe-fast,wire_length_um,920109
+tbe-revb,bench_commit_latency_cycles,4
+tbe-revb,bench_cycles_per_record,3
+tbe-revb,bench_cycles_per_record_drain30,3.663
+tbe-revb,bench_cycles_per_record_n1,9
+tbe-revb,bench_cycles_per_record_n4,3.75
+tbe-revb,bench_cycles_per_record_n7,3
+tbe-revb,cell_area_um2,11000.2
+tbe-revb,core_area_um2,41808.2
+tbe-revb,die_area_um2,43628.9
+tbe-revb,excepted_endpoints,284
+tbe-revb,exceptions,10
+tbe-revb,hold_slack_ns,0.009341
+tbe-revb,max_delays_ns,0.941
+tbe-revb,period_ns,0.941
+tbe-revb,power_mw,89.7898
+tbe-revb,setup_slack_ns,0.040292
+tbe-revb,synth_cells,50194
+tbe-revb,timed_endpoints,70882
+tbe-revb,wire_length_um,766986
