@@ -128,12 +128,17 @@ After reset ``wr_ready`` can be high in only one cycle of every three, the
 accept cycle, at a fixed phase of the engine's three-slot schedule (one write
 slot and two read slots). The ingress holds at most one record. A record
 transferred in an accept cycle at edge t is written into its lanes at edge
-t + 3, unless it waits. It waits only while a lane in its mask holds 256
-records, or while it opens an epoch and one of the eight pipes has all
-``OUTSTANDING_EPOCHS`` slots in use. While it waits, ``wr_ready`` stays low in
-every accept cycle, and the record is written at edge t + 3 + 3k, where k is the
-number of accept cycles after t with ``wr_ready`` low. No record passes
-another.
+t + 3, unless it waits. It waits while a lane in its mask holds 256 records,
+or while it opens an epoch and one of the eight pipes has all
+``OUTSTANDING_EPOCHS`` slots in use. The ingress decides one cycle after the
+accept cycle from full flags registered at the lanes, and ``wr_ready`` is a
+register. Lane space freed by a credit sampled at edge k therefore lets the
+waiting record go, with ``wr_ready`` high and the record written, at the first
+accept edge from k + 4 on. An epoch slot freed by a credit or an egress report
+sampled at edge k lets it go at the first accept edge from k + 5 on. While it
+waits, ``wr_ready`` stays low in every accept cycle, and the record is written
+at edge t + 3 + 3k, where k is the number of accept cycles after t with
+``wr_ready`` low. No record passes another.
 
 ``wr_ready`` is also low while the pipe domain is in reset and in the two
 cycles after ``rst_pipe_n`` rises.
@@ -288,9 +293,14 @@ Case                                             Outcome
 ===============================================  ===============================================
 a word to pass on in a cycle that the node       the reply word is sent, the passing word is
 uses for its reply                               dropped and counted in ``RING_STATUS``
-a request for this node while one is in          dropped and counted in ``RING_STATUS``
-progress
-a lone word, not followed by a second one        dropped and counted in ``RING_STATUS``
+a request for this node while one is in          dropped, and both of its words counted in
+progress, that is, with its command word         ``RING_STATUS``. A request whose command word
+arriving before the cycle in which the reply's   arrives in that cycle or later is taken and
+command word of the earlier request leaves       answered
+a lone word, not followed by a second one        a request for this node with no data word
+                                                 after it is dropped and counted in
+                                                 ``RING_STATUS``. Any other lone word is passed
+                                                 on and not counted
 ===============================================  ===============================================
 
 6.4 Access time
@@ -361,7 +371,9 @@ Register           Bits       Field
 ``ERROR``          [16]       commits blocked, the OR of bits [15:8]
 ``INJECT``         [2:0]      lane
 ``INJECT``         [3]        armed; reads 1 while the injection is armed
-``INJECT``         [4]        double: invert both bits, else bit A alone
+``INJECT``         [4]        double: invert bits A and B (one bit if A equals
+                              B, a single error that is corrected and counted),
+                              else bit A alone
 ``INJECT``         [5]        on retire: invert bits of the next retired read of
                               the lane, else of the next word written to the lane
 ``INJECT``         [6]        revision A: reserved, reads 0, writes ignored
@@ -369,7 +381,8 @@ Register           Bits       Field
                               each injection
 ``INJECT``         [14:8]     bit A, 0 to 127
 ``INJECT``         [22:16]    bit B, 0 to 127
-``VERSION``        [7:0]      active version bit of pipe N
+``VERSION``        [7:0]      version of the last marker sent to pipe N, taken
+                              at the edge at which the pipe samples the marker
 ``VERSION``        [15:8]     marker outstanding on pipe N
 ``VERSION``        [20:16]    epochs allocated and not yet freed, largest over the lanes
 ``CORRECTED``      [15:0]     single-bit errors corrected in lane N, one per read

@@ -218,8 +218,13 @@ read ahead                          R(N) may be read into the buffer before comm
                                     sender holds it until the drained bit of epoch N is set.
                                     A read is started only if the buffer has room for it and for
                                     the reads already in flight.
-ingress ready                       Taken from the state at the accept edge. The RTL registers
-                                    it a cycle earlier, which can only hold a record longer.
+ingress ready                       The model takes it from the state at the accept edge. The
+                                    RTL decides one cycle after the accept cycle from full flags
+                                    registered at the lanes and registers ``wr_ready``, so space
+                                    freed by a credit sampled at edge k lets a waiting record go
+                                    at the first accept edge from k + 4 on, and an epoch slot
+                                    freed at edge k at the first from k + 5 on. The RTL can only
+                                    hold a record longer than the model.
 slot allocation                     A slot freed in a write slot is allocated at the next one.
 ==================================  ===========================================================
 
