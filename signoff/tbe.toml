@@ -55,6 +55,14 @@ from   = ["rst_pipe_n", "rst_ring_n"]
 modes  = ["func"]
 reason = "each raw reset enters only its own domain's two-flop reset synchronizer"
 
+# With scan_en free in scan test, the first stage's D path is timed too; it
+# has no reset bypass, so the raw reset still meets only the synchronizer.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_pipe_n", "rst_ring_n"]
+modes  = ["shift"]
+reason = "in scan test each raw reset still enters only its own domain's two-flop reset synchronizer, through the first stage's scan multiplexer, with no bypass"
+
 # Ring register access, ring to pipe: request and reset-notice levels
 [[crossing]]
 scheme = "synchroniser"

@@ -13,9 +13,11 @@ create_clock -name clk_ring -period 10000 [get_ports clk_ring]
 # Mode
 # ==================================================================
 
-# Scan shift: scan flip-flops take scan_in through their chains and clock
-# gates stay open.
-set_case_analysis 1 [get_ports scan_en]
+# Scan test at the shift clock. scan_en is left free, so that it is timed
+# from its port like any input, and its rise before the first shift edge
+# and its fall before the capture edge are checked at every scan enable
+# and clock-gate test enable. The functional paths are timed at the shift
+# period with it.
 
 source [file join [file dirname [info script]] tbe_common.tcl]
 
@@ -36,3 +38,14 @@ set_port_budget $pipe_clock $shift_budget [get_ports $pipe_ports]
 
 # Ring clock ports
 set_port_budget $ring_clock $shift_budget [get_ports [concat ring_* $ring_scan_ports]]
+
+# scan_en also reaches chain 15 and the ring domain's clock gates, so it
+# takes the same budget against clk_ring.
+set_input_delay {*}$ring_clock -max $shift_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
+
+# Each scan enable and test enable is timed against its own clock's budget
+# of scan_en alone. The other clock's budget is not a crossing bound,
+# because the tester moves scan_en against both shift clocks.
+set_false_path -from [get_clocks clk_pipe] -through [get_ports scan_en] -to [get_clocks clk_ring]
+set_false_path -from [get_clocks clk_ring] -through [get_ports scan_en] -to [get_clocks clk_pipe]
