@@ -95,7 +95,7 @@ reason = "scan flip-flops replace plain ones after the floorplan and are stitche
 scheme = "reset"
 from   = ["rst_pipe_n", "rst_ring_n"]
 modes  = ["func"]
-reason = "each raw reset enters only its own domain's two-flop reset synchronizer"
+reason = "each raw reset enters only its own domain's two-flop reset synchronizer; the pipe domain takes it one register later, after the notice stage"
 
 # With scan_en free in scan test, the first stage's D path is timed too; it
 # has no reset bypass, so the raw reset still meets only the synchronizer.
