@@ -321,6 +321,50 @@ net held, hold at FF with no new cells, and the mask comparison stay with
 revision B's patch run and its own checks (TBE specification, section
 15.11).
 
+The mends of revision B for the credit check, the reset of the ingress
+and the timing of ``scan_en`` (TBE specification, section 15.1) were
+reviewed in the same way, with the patched layout, its timing reports and
+simulations of the RTL. The findings are listed below.
+
+=====  ========================================  ========  ========================================  ====================================
+ID     Failing case                              Severity  Fix, or reason for none                   Covered by
+=====  ========================================  ========  ========================================  ====================================
+Q6     Setup at SS falls to +10.0 ps against     serious   None in this layout. The credit passes    sign-off slack of ``tbe-revb``
+       revision B's own target of +25 ps. Lane             two spare gates, one group per lane, and
+       5's credit flip-flop reaches its group              moving both onto the group beside the
+       some 20 um away and back, into the                  credit flip-flop gave -73 ps, since that
+       tracker's occupancy logic.                          group lacks the other cells. The miss is
+                                                           listed (section 15.10).
+Q7     With the minimum three-cycle reset, a     serious   Revision B needs ``rst_pipe_n`` low for   ``pipe_reset`` run, with pulses of 3,
+       write or marker launched at the third               at least four cycles, so that the fourth  4 and 5 cycles in every phase
+       edge after the fall reaches the pipe                edge comes before the rise (TBE ports
+       one edge after the rise, where a pipe               and registers, section 8.1; integration
+       that left reset with the raw port                   notes, section 2).
+       takes it.
+Q8     The notice flip-flop held the inverse of  serious   Its D takes the old D, and an inverter    ``make revb-equiv``, exit 0 on both
+       its RTL register, so the equivalence                of its QN gives the notice, with the      jobs
+       proof, which pairs registers, ended                 same cell count (section 15.5).
+       undecided twice.
+Q9     The bench still assumed the two-edge      serious   The bench patch follows revision B's      bench, coverage and mutants of
+       reset, and no case put a stray credit               timing and adds both cases (section       ``tbe-revb``
+       at a write's launch, so a mutant that               15.4).
+       restores revision A's credit check
+       survived.
+Q10    Timing ``scan_en`` in the shared shift    serious   Kept for every level, as the cause lies   slack checks of ``tbe-eco`` and
+       constraints makes the frozen layouts of             in the shared constraints. The misses     ``tbe-fast``, rows of
+       release 1.3 and of the grade miss hold              stand in ``signoff/pending`` with their   ``signoff/pending``
+       at bus_out_data scan enables.                       figures (section 15.3).
+Q11    Texts named the count's clock leaf for    minor     Corrected.                                --
+       the new flip-flops and a two-flop
+       synchronizer for the pipe.
+=====  ========================================  ========  ========================================  ====================================
+
+That review also ran 400,000 random cycles of the link against a model of
+the credit rule with no mismatch, compared the spare logic of each lane,
+of ``wr_ready`` and of the notice with the RTL in every state, and found
+the new short paths to hold with at least 29.1 ps in shift mode. It did not
+simulate ``OUTSTANDING_EPOCHS`` = 4, ring resets or scan capture.
+
 2. Runs
 =======
 

@@ -25,7 +25,10 @@ block in TBE specification.
 
 The block has one reset for each clock domain, ``rst_pipe_n`` and
 ``rst_ring_n``. Either can be asserted at any time and alone, with the pulse
-and outcomes of TBE ports and registers, section 8.1.
+and outcomes of TBE ports and registers, section 8.1. In revision B
+``rst_pipe_n`` must be held low for at least four ``clk_pipe`` cycles, one
+more than in revision A, because its pipe domain takes the reset one edge
+later.
 
 At power-up both resets must be asserted together, and ``rst_pipe_n`` must be
 released no earlier than ``rst_ring_n`` (TBE ports and registers, section 8.1).
@@ -278,8 +281,8 @@ mean at SS and 10.0 ps at FF. Setup slack is +40.6 ps at SS and hold slack
 10. Revision B (release 1.4)
 ============================
 
-Revision B changes two register fields of the block in its metal layers
-alone (TBE specification, section 15). Its cells and their places, the
+Revision B changes two register fields of the block and mends two faults of
+revision A in its metal layers alone (TBE specification, section 15). Its cells and their places, the
 outline, pins, pin order, pin layers and M9 supply pins are those of
 release 1.3, so the chip's floorplan, top grid and routing to the block
 stay as they are, and only the block's metal and via masks of M1 to M7 are
@@ -295,8 +298,12 @@ Field                     Revision A                          Revision B
 
 The low byte of ``ID`` counts metal revisions. Software that needs repeated
 injection reads ``ID`` first, because revision A ignores a write of bit 6.
-The ports, their behaviour and every other register are those of revision
-A (TBE ports and registers, section 7).
+The ports and every other register are those of revision A (TBE ports and
+registers, section 7), but for the two cases of the revision A errata (TBE
+ports and registers, section 9). A stray credit in the launch edge of a write
+is dropped and counted, and ``wr_ready`` is low at every edge at which the
+ingress takes a pipe reset. The pipe domain is reset one edge later than in
+revision A, so ``rst_pipe_n`` must be held low for at least four cycles.
 
 Revision B's views are built by ``make handoff-revb`` into a folder of their
 own, beside the views of release 1.3, which stay buildable by ``make

@@ -140,8 +140,9 @@ waits, ``wr_ready`` stays low in every accept cycle, and the record is written
 at edge t + 3 + 3k, where k is the number of accept cycles after t with
 ``wr_ready`` low. No record passes another.
 
-``wr_ready`` is also low while the pipe domain is in reset and in the two
-cycles after ``rst_pipe_n`` rises.
+``wr_ready`` is also low while the pipe domain is in reset and in the cycles
+after ``rst_pipe_n`` rises until the domain leaves reset, two cycles in
+revision A and three in revision B (section 8.1).
 
 3.4 Rate
 --------
@@ -166,9 +167,12 @@ entering the pipe do not use at that time.
 The pipe returns exactly one ``pipeN_credit`` pulse for each write that it has
 applied, in write order. The engine starts with ``LINK_CREDITS`` credits after
 reset, spends one on each write and never has more than ``LINK_CREDITS``
-writes unacknowledged. A credit that arrives with no write outstanding is
-dropped and counted in the pipe's ``STRAY`` register. It is never taken as an
-acknowledgement.
+writes unacknowledged. A write is launched at edge j when ``pipeN_wr_valid`` is
+high from edge j to edge j + 1. A credit sampled at edge k acknowledges the
+oldest unacknowledged write launched at edge k - 1 or earlier, because the pipe
+cannot have seen the write launched at edge k. A credit that arrives with no
+such write outstanding is dropped and counted in the pipe's ``STRAY``
+register. It is never taken as an acknowledgement.
 
 4.2 Write order
 ---------------
@@ -223,8 +227,13 @@ The cases below have a defined outcome.
 =================================================  ==========================================
 Case                                               Outcome
 =================================================  ==========================================
-credit and write in the same cycle                 both count; the counter is unchanged
-credit with nothing outstanding                    dropped, counted in ``STRAY``
+credit and write in the same cycle, with an        both count; the counter is unchanged
+older write unacknowledged
+credit in the launch cycle of a write, with no     the credit is dropped and counted in
+older write unacknowledged                         ``STRAY``, and the write spends a credit
+                                                   (revision A: section 9)
+credit with no write launched before its edge      dropped, counted in ``STRAY``
+outstanding
 egress report with no marker outstanding           dropped, counted in ``STRAY``
 egress report with the wrong version               dropped, counted in ``STRAY``
 egress report in the cycle of the next commit      impossible, commit waits for the report
@@ -325,10 +334,12 @@ set and data 0. A write to a read-only register answers with the error bit set
 and changes nothing.
 
 Two revisions of the block exist. Revision A is the block of releases 1.0 to
-1.3, and revision B, release 1.4, is the same layout changed in its metal
-layers. They differ only in ``ID`` and in bit 6 of ``INJECT``, as the tables
-below state. With ``INJECT`` bit 6 clear, revision B behaves as revision A in
-every other respect.
+1.3, and revision B is the same layout changed in its metal layers. Their
+registers differ only in ``ID`` and in bit 6 of ``INJECT``, as the tables
+below state. Revision B also mends the two faults of revision A that section
+9 lists, in the credit check of each link and in ``wr_ready`` at a pipe
+reset. With ``INJECT`` bit 6 clear, revision B behaves as revision A in every
+other respect.
 
 =============  ===============  ======  ======  ==========================================
 Address        Name             Access  Domain  Contents
@@ -433,6 +444,34 @@ synchronizer of its own domain, so the logic is reset two cycles after the port
 falls and leaves reset two cycles after it rises. The port must be held low for
 at least three cycles of its own clock.
 
+In revision B the pipe domain takes the synchronizer's output one edge later,
+and ``wr_ready`` falls one edge before the domain's registers take the reset,
+so that no record is transferred at an edge that resets the ingress. A write
+or marker can then still be launched at E3 and reach the pipe at E4, so in
+revision B ``rst_pipe_n`` must be held low for at least four cycles of
+``clk_pipe``, and E4 comes before the rise. The edges are counted below from
+a fall of ``rst_pipe_n`` between edges E0 and E1 and a rise between D0 and
+D1.
+
+=================================  ====================  ====================
+Event                              Revision A            Revision B
+=================================  ====================  ====================
+``wr_ready`` low at every edge     E4                    E4
+from
+pipe domain's registers take the   E3                    E4
+reset from
+a transfer is staged and later     E1, E2                E1, E2, E3
+dropped at
+last launch of a write or marker   E2                    E3
+shortest ``rst_pipe_n`` pulse      3 cycles              4 cycles
+last edge in reset                 D2                    D3
+first transfer after the rise      D4                    D5
+=================================  ====================  ====================
+
+In revision A ``wr_ready``, a register, is still high from E2 to E3, so when E3
+is an accept edge a record is transferred at the edge at which the input
+register takes the reset instead of the record (section 9).
+
 At power-up both reset ports must be low together, and ``rst_pipe_n`` must
 rise no earlier than ``rst_ring_n``. The pipe side of the register crossing
 samples the ring domain's levels as soon as it leaves reset, and before its
@@ -467,7 +506,8 @@ reset of either domain     the cell bus keeps passing data
 The pipes' table ports and version logic must be reset by the same reset as
 the engine's pipe domain. They must drive ``pipeN_credit`` and
 ``pipeN_egress_valid`` low from the cycle after ``rst_pipe_n`` rises. The
-engine sends no write and no marker in the first eight cycles after the rise,
+engine sends no write and no marker in the first eight cycles after the rise
+(nine in revision B),
 so a credit or report already on the wire when the reset fell can never be
 taken for the acknowledgement of a new write or marker. Writes and markers in flight would otherwise return
 credits and reports that the engine no longer expects.
@@ -482,3 +522,23 @@ pipe register waits inside the node until both domains have seen the reset.
 ``scan_en`` high selects shift in every scan flip-flop and enables every clock
 gate. Chains 0 to 14 are clocked by ``clk_pipe`` and chain 15 by ``clk_ring``.
 ``scan_en`` must be low in functional operation.
+
+9. Revision A errata
+====================
+
+Revision A, the block of releases 1.0 to 1.3, breaks the rules of this document
+in the two cases listed below. Revision B behaves as the rules state.
+
+=====================================  =============================================  ==========================
+Case                                   Revision A                                     Rule
+=====================================  =============================================  ==========================
+a credit sampled at the edge that      taken as that write's acknowledgement,         dropped and counted in
+launches a write, with no older write  ``STRAY`` unchanged. The pipe's real credit    ``STRAY`` (section 4.1)
+unacknowledged                         then acknowledges the next write, markers can
+                                       come before the pipe has applied its shadow
+                                       writes, and the link can hold
+                                       ``LINK_CREDITS`` + 1 writes unacknowledged
+``rst_pipe_n`` falling so that E3 is   the record offered at E3 is transferred while  no transfer at an edge at
+an accept edge (one phase in three)    the input register takes the reset, so it is   which the ingress takes
+                                       lost without a trace                           the reset (section 8.1)
+=====================================  =============================================  ==========================

@@ -166,13 +166,19 @@ The two stale-pulse traces hold in the models only if no pulse from before a
 reset arrives after the first write or marker that follows it. The engine
 drives no write or marker in the first eight cycles after ``rst_pipe_n``
 rises, because ``wr_ready`` is low for two of them and the first record takes
-at least five more to become a marker and seven to become a write. The pipes
+at least five more to become a marker and seven to become a write. Revision
+B leaves reset one cycle later, so its figures are nine cycles and three of
+them with ``wr_ready`` low. The pipes
 must therefore drive ``pipeN_credit`` and ``pipeN_egress_valid`` low from the
 cycle after ``rst_pipe_n`` rises. The testbench plays both traces with the
 pulse on the wire when the reset falls and a record offered in the first
 cycle after it, and checks the engine's side of the rule after every rise of
 ``rst_pipe_n`` in every run. The first marker was seen in cycle 10 after the
-rise and the first write in cycle 12.
+rise and the first write in cycle 12, and in revision B in cycles 11 and 13.
+In revision B a write or marker launched at the third edge after the fall
+reaches the pipe one edge later, so its ``rst_pipe_n`` must be held low for
+four cycles to keep that edge before the rise (TBE ports and registers,
+section 8.1).
 
 5. Decisions
 ============

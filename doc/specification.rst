@@ -163,7 +163,13 @@ starts at ``LINK_CREDITS``, the depth of the pipe's table-port buffer, and one
 credit is spent on each write. The pipe returns credits in write order, so each
 credit is also the acknowledgement of the oldest unacknowledged write. The
 counter never exceeds ``LINK_CREDITS``, and a credit with no write outstanding
-is dropped and counted (TBE ports and registers, section 4.1).
+is dropped and counted (TBE ports and registers, section 4.1). A credit
+registered at the edge that launches a write cannot be that write's, because
+the pipe has not seen it, so the link counts the write launched at that edge
+apart. Revision B keeps that apart as a register per lane,
+``older_outstanding``, set while a write older than the next launch is
+unacknowledged (section 15.1). Revision A compares the credit with the whole
+count and takes a stray in a write's launch edge as its acknowledgement.
 
 3.4 Throughput
 --------------
@@ -341,14 +347,18 @@ Clock or mode   Port           Period                             Use
 ``clk_pipe``    ``clk_pipe``   941 ps in func, 10 ns in shift     everything but the ring node
 ``clk_ring``    ``clk_ring``   4 ns in func, 10 ns in shift       ring node and chain 15
 ``func``                                                          ``scan_en`` = 0 by case analysis
-``shift``                                                         ``scan_en`` = 1 by case analysis
+``shift``                                                         scan test at 10 ns, ``scan_en``
+                                                                  timed from its port (section 9)
 ==============  =============  =================================  =============================
 
 7.2 Resets of one domain
 ------------------------
 
 Each domain has its own active-low reset port, taken through a two-flop
-synchronizer of that domain on both edges. Every flip-flop has a synchronous
+synchronizer of that domain on both edges. In revision B the pipe domain
+takes the synchronizer's output one edge later through a notice register,
+and ``wr_ready`` falls on the notice, so that no record is transferred at an
+edge at which the ingress takes the reset (section 15.1). Every flip-flop has a synchronous
 reset, because no ASAP7 scan flip-flop has an asynchronous one, and every clock
 gate's enable includes its domain's synchronized reset, so that gated registers
 take the reset too. The minimum pulse and the outcome of each reset are given in
@@ -427,6 +437,16 @@ visited in one run, because a hop between two gated branches of the tree needs
 hold buffers where a hop under one gate needs none. Each pipe-clock chain holds
 1,067 or 1,068 flip-flops and the ring chain 233. ``scan_en`` reaches every scan flip-flop and clock gate
 through a buffer tree.
+
+The shift mode leaves ``scan_en`` free, so it is timed from its port with the
+budget of every scan port, 40% of the 10 ns shift period, against the mean
+clock arrival of each domain. Setup and hold are checked at every scan enable
+and clock-gate test enable at SS and FF, for its rise before the first shift
+edge and its fall before the capture edge. The functional paths are timed in
+the same mode at the shift period. Each enable is timed against its own
+domain's clock alone, since the tester moves ``scan_en`` against both shift
+clocks, so the pipe clock's budget of ``scan_en`` is a false path to the ring
+domain and the ring clock's to the pipe domain.
 
 Clock gating uses ``tbe_clock_gate`` around the kit's ``ICGx*`` cells, on every
 register group with a common enable. The gate's test enable is ``scan_en``, and
@@ -1555,8 +1575,9 @@ resized or moved. It is signed off as level ``tbe-revb`` beside ``tbe``,
 ``tbe-eco`` and ``tbe-fast``, and makes release 1.4. The released levels
 keep their RTL, testbench, databases, SHA-256 sums and figures.
 
-Revision B changes the two register fields listed below. Their behaviour is
-specified in TBE ports and registers, section 7.
+Revision B changes the two register fields listed below and mends the two
+faults of revision A listed after them. Their behaviour is specified in TBE
+ports and registers, sections 4.1, 7, 8.1 and 9.
 
 ========================  ==================================  ========================================
 Field                     Revision A                          Revision B
@@ -1572,8 +1593,29 @@ every retired read of it, is inverted at bits A and B. It stays armed until
 ``INJECT`` is written with bit 3 clear, another lane is armed, or the pipe
 domain is reset. A repeated single-bit error is corrected and counted on
 each read, and a repeated double-bit error stops the lane at its first word,
-as in revision A (section 6.3). With bit 6 clear, revision B behaves as
-revision A in every respect but ``ID``.
+as in revision A (section 6.3).
+
+The two faults are listed below.
+
+================================  ==========================================  ==========================================
+Fault of revision A               Case                                        Revision B
+================================  ==========================================  ==========================================
+credit taken for a write that     a stray credit sampled at the edge that     dropped and counted in ``STRAY``. Each
+the pipe has not seen             launches a write, with no older write       lane keeps ``older_outstanding``, set
+                                  unacknowledged, acknowledges that write,    while a write older than the next launch
+                                  so later credits acknowledge later writes   is unacknowledged, and a credit
+                                  and a marker can come before the pipe has   acknowledges only while it is set
+                                  applied its shadow writes
+``wr_ready`` high at the edge at  ``rst_pipe_n`` falls so that the third      the pipe domain takes the synchronizer's
+which the ingress takes a pipe    edge after the fall is an accept edge.      output one edge later through
+reset                             The record is transferred while the input   ``reset_notice``, which clears
+                                  register takes the reset                    ``wr_ready`` an edge ahead of the domain
+================================  ==========================================  ==========================================
+
+With bit 6 clear, revision B behaves as revision A in every respect but
+``ID`` and these two cases. The layout of revision B also moves one scan
+enable pin to meet hold on ``scan_en``, which the shift mode times from its
+port (section 9).
 
 15.2 Reason for the change
 --------------------------
@@ -1601,7 +1643,10 @@ The items below stay as they are at release 1.3.
 
 - The frozen RTL, the locked testbench and every script, setting and input
   of the released levels. The release run rebuilds their five final DEFs
-  with the SHA-256 sums recorded in run release-4.
+  with the SHA-256 sums recorded in run release-4. The one exception is the
+  shift-mode constraints, which every level shares: they time ``scan_en``
+  from its port (section 9), so the released levels are signed off against
+  them too, with their frozen layouts.
 - Every cell of release 1.3's final DEF with its master, place and
   orientation, fill cells included, so that no base layer changes.
 - The outline, pins, pin order and the layers M8, V8 and M9. Signals stay
@@ -1635,7 +1680,15 @@ Module              Change
                     other ``INJECT`` fields are, and read back as bit 6 of ``INJECT``
 ``tbe_lane``        the armed flip-flop is cleared by an injection only while
                     ``inject_repeat`` is low, in each of the eight lanes
-``tbe``             ``inject_repeat`` wired from the status unit to the eight lanes
+``tbe``             ``inject_repeat`` wired from the status unit to the eight lanes, and
+                    the pipe's reset synchronizer instantiated with its notice stage
+``tbe_link_tx``     register ``older_outstanding``, loaded with the count above this
+                    cycle's acknowledgement and reset to 0, gates the acknowledgement and
+                    the stray event of each lane
+``tbe_reset_sync``  parameter ``DELAYED``: the synchronizer's output becomes
+                    ``reset_notice`` and ``reset`` follows it by one edge. The ring's
+                    instance keeps two flip-flops
+``tbe_ingress``     ``wr_ready`` is cleared by ``reset_notice`` as well as by ``reset``
 ==================  ======================================================================
 
 The ``repeat`` register is reset synchronously because the spare flip-flop
@@ -1665,6 +1718,19 @@ revision A stays in them. The cases are listed below.
 - ``INJECT`` written with ``repeat`` set while no record is accepted, so that
   no gated clock other than the ``INJECT`` register's runs, followed by
   repeated injections (section 14.7).
+- In the ``stray`` run, pipe 5 holds back its report of marker N, sends a
+  stray credit sampled at the launch edge of R(N), and returns the credit of
+  the one S(N+1) write a hundred cycles late. ``STRAY`` must count the stray,
+  and marker N+1 must come four edges after the late credit. A second variant
+  with every later credit 25 cycles late checks that no ninth write goes out.
+- In the ``pipe_reset`` run, records offered at full rate while
+  ``rst_pipe_n`` falls in each phase of the schedule, for 3, 4 and 5 cycles:
+  no transfer may complete at an edge at which the ingress takes the reset,
+  and the first transfer after the rise is at D5. The 3-cycle pulses, below
+  revision B's minimum of four, check the rest of the timing.
+- The bench's reset checks follow revision B's timing: registers reset from
+  the fourth edge after the fall, and nine quiet cycles after the rise,
+  counted from the first cycle at which the reset has held the outputs low.
 
 Revision B's RTL must be covered to 90% of its lines and branches, and the
 mutants of the new logic must be killed, in the sign-off run of
@@ -1702,6 +1768,15 @@ armed flip-flop of each lane        ``clk_pipe``, as in revision A        old, o
 ``INJECT`` read, snapshot bit 6     snapshot gate, as in revision A       old, or ``INJECT`` addressed and
                                                                           ``repeat``
 ring reply data bit 0               reply gate, as in revision A          old, or a local read of ``ID``
+``older_outstanding`` of each lane  free-running ``clk_pipe``             count above the acknowledgement, and
+(new)                                                                     not reset
+the acknowledgement logic of each   --                                    credit_n of release 1.3 replaced by
+lane                                                                      not (credit and ``older_outstanding``)
+stray credit event of each lane     ``clk_pipe``, as in revision A        credit and not ``older_outstanding``
+                                                                          and not reset
+``reset_notice`` (new)              free-running ``clk_pipe``             first synchronizer stage, inverted
+``u_reset_pipe.reset``              ``clk_pipe``, as in revision A        ``reset_notice``
+``wr_ready``                        ``clk_pipe``, as in revision A        old, and not ``reset_notice``
 ==================================  ====================================  ====================================
 
 The cells that build each change are listed below. The spare flip-flop has
@@ -1736,7 +1811,34 @@ armed flip-flop, lane N   The next state is reset_n and (arm or hold), with an A
 ``repeat`` to the lanes   repeat_n, the QN of the ``repeat`` flip-flop, reaches the snapshot and the
                           eight lanes through a tree of six spare ``BUFx2`` cells in two levels, near
                           the ``INJECT`` register and then west, east and south.
+credit of lane N          One whole group near the lane's count. ``older_outstanding`` is the group's
+                          flip-flop, clocked from the free-running leaf of its nearest register. A
+                          NOR2 of the credit flip-flop's QN and older_n gives the acknowledgement,
+                          and an inverter of it replaces the credit's QN on every logic pin, one or
+                          two pins of the remapped cones. The next state is an AOI22 of (count_n[3]
+                          and low) or reset, where low is an OAI22, wired as a NOR2, of a NAND2 of
+                          count_n[1] and count_n[2] and a NOR2 of count_n[0] and the
+                          acknowledgement, and reset an inverter of the stray AND3's reset_n. The
+                          stray AND3 takes older_n through the group's buffer in place of idle, and
+                          keeps its inverted credit, which is now the true credit alone. The credit's
+                          QN keeps its scan input and hold buffer.
+pipe reset notice         ``spare_2_3_flop`` between the two stages of ``u_reset_pipe``, on the
+                          second stage's leaf. Its D is the second stage's old D, the first stage's
+                          QN after its hold buffer, so it holds the notice, and an inverter of its QN
+                          gives the notice to the second stage's D and to ``wr_ready``. The reset
+                          tree keeps its driver.
+``wr_ready``              A NOR2 of the notice and an inverter of the old D drives D of
+                          ``u_ingress.wr_ready``.
+scan enable hold          The scan enable of ``u_bus.bus_out_data[0]`` moves from the port buffer's
+                          net to the inverter that feeds ``bus_out_data[11]``, its neighbour (section
+                          15.8).
 ========================  ============================================================================
+
+The acknowledgement path of each lane runs into the tracker's occupancy and
+lane-full logic, which is among the block's longest paths. The register
+``older_outstanding`` keeps every count bit and ``pipe_wr_valid``, which lies
+at the port up to 26 um from the count, off that path, so the credit passes
+only two spare gates to reach it.
 
 The select nets of the ``INJECT`` read and of ``ID`` were found in release
 1.3's netlist by simulating candidate nets against the decode that each
@@ -1756,8 +1858,8 @@ involved are nets of the fix.
 15.6 Spare cells, nets and masks
 --------------------------------
 
-The fix uses 36 spare cells in 12 groups, which are listed below by tile.
-The other 102 groups stay complete on their tie nets.
+The fix uses 112 spare cells in 21 groups, which are listed below by tile.
+The other 93 groups stay complete on their tie nets.
 
 ======  ==================================  ====================================================
 Tile    Cells used                          Function
@@ -1775,31 +1877,36 @@ Tile    Cells used                          Function
 3,3     inv0, oai                           lane 4
 6,2     inv0, nand0, oai                    lane 6
 9,2     inv0, nand0, oai                    lane 7
+2,5     all but nand1                       credit of lane 0
+4,4     all but nand1                       credit of lane 1
+6,5     all but nand1                       credit of lane 2
+8,5     all but nand1                       credit of lane 3
+3,2     all but nand1                       credit of lane 4
+5,2     all but nand1                       credit of lane 5
+7,2     all but nand1                       credit of lane 6
+9,3     all but nand1                       credit of lane 7
+2,3     flop, inv0, inv1, nor0              pipe reset notice and ``wr_ready``
 ======  ==================================  ====================================================
 
-The fix has 84 nets, which are listed below by kind. Sign-off's ``frozen``
-check must find these nets rerouted and no other.
+The fix has 262 nets, which are listed below by kind and written by the
+patch stage to ``build/revb/fix_nets.txt``. Sign-off's ``frozen`` check must
+find these nets rerouted and no other.
 
 ==============  ======  ========================================================================
 Kind            Nets    Change
 ==============  ======  ========================================================================
-new             36      added, named ``revb_*``
-tie nets        12      ``spare_<column>_<row>_low`` of the 12 groups, the pins of the used
+new             112     added, named ``revb_*``
+tie nets        21      ``spare_<column>_<row>_low`` of the 21 groups, the pins of the used
                         cells cut off
-clock leaves    4       ``clknet_leaf_1__017361_`` and ``clknet_leaf_115_clk_pipe_port13668``
-                        lose a spare clock pin, ``clknet_leaf_0__017359_`` and
-                        ``clkbuf_leaf_2__017370__stage1_net`` gain one
-scan            4       the hops into ``u_status.inject_lane[2]`` (``net28041``) and
-                        ``access_write_data[12]`` (``_009081_``) end at the new flip-flops, and
-                        the scan enable nets ``net25016`` and ``net830`` gain a pin
-cut inputs      10      the arm nets of the eight lanes (``_023973_`` to ``_024001_``) and the
-                        old D nets of the snapshot bit 6 and reply bit 0 (``_029234_``,
-                        ``_028842_``) leave their gate or register and drive a spare inverter
-tapped          18      existing nets that gain a spare input: armed (``_047837_`` to
-                        ``_047851_``) and disarm_n (``_015516_`` to ``_015523_``, ``net2400``)
-                        of six lanes, ``remap__13469_``, ``remap__13473_``, ``_021357_``,
-                        ``remap__01476_``, ``net7507`` and ``_008395_``, the QN of
-                        ``u_ring.held_data[6]``
+clock leaves    21      leaves that lose a spare flip-flop's clock pin or gain one, 11 spare
+                        flip-flops having moved
+scan            22      scan hops that end at a new flip-flop or leave from one, and scan
+                        enable nets that gain a pin or, for ``bus_out_data[0]``, lose one
+cut inputs      30      existing nets that leave a gate or register pin, such as each lane's
+                        credit QN on its logic pins, each lane's idle net on the stray AND3,
+                        the second synchronizer stage's D and ``wr_ready``'s D
+tapped          56      existing nets that gain a spare input only, such as the count QN
+                        nets, the credit's inverted copy and reset_n of each lane
 ==============  ======  ========================================================================
 
 The masks are compared layer by layer between the GDS of release 1.3 and
@@ -1828,24 +1935,44 @@ The path takes 152.8 ps and meets the bound with 749.4 ps of slack.
 15.8 Scan
 ---------
 
-Both new flip-flops are stitched into scan chains in metal, so scan stays
+Every new flip-flop is stitched into a scan chain in metal, so scan stays
 full and the block keeps 16 chains. Each is inserted just ahead of a
-neighbour on its own clock leaf. It takes that neighbour's scan input and
+neighbour on the same clock, ``repeat`` and the capture register on the
+neighbour's own leaf. It takes that neighbour's scan input and
 scan enable, and the neighbour's SI moves to its QN. The kit's scan
 flip-flop has only QN, so the insertion inverts every later stage of the
 chain. Revision B therefore writes its own chain file from the patched DEF,
 with the inversion of each hop recomputed, and every chain must shift its
-new length. The two chains that change are listed below.
+new length. The chains that change are listed below, with each new
+flip-flop, the register it is inserted ahead of, and its position.
 
-======  ================================  ==========================================  ========  ==============
-Chain   Flip-flop                         Inserted ahead of                           Position  Length
-======  ================================  ==========================================  ========  ==============
-9       ``spare_5_5_flop`` (``repeat``)   ``u_status.inject_lane[2]``                 221       1,068 to 1,069
-11      ``spare_5_6_flop`` (capture)      ``u_ring.u_access.access_write_data[12]``   803       1,068 to 1,069
-======  ================================  ==========================================  ========  ==============
+======  ===================================================================  ==============
+Chain   Flip-flops inserted (position, ahead of)                             Length
+======  ===================================================================  ==============
+5       ``spare_5_2_flop`` (285, lane 5's ``outstanding[0]``),               1,068 to 1,072
+        ``spare_3_2_flop`` (437, lane 4's), ``spare_2_3_flop`` (534,
+        ``u_reset_pipe.reset``), ``spare_7_2_flop`` (797, lane 6's),
+        ``spare_9_3_flop`` (940, lane 7's)
+9       ``spare_6_5_flop`` (208, lane 2's ``outstanding[0]``),               1,068 to 1,073
+        ``spare_5_5_flop`` (222, ``u_status.inject_lane[2]``),
+        ``spare_2_5_flop`` (639, lane 0's), ``spare_4_4_flop`` (736,
+        lane 1's), ``spare_8_5_flop`` (988, lane 3's)
+11      ``spare_5_6_flop`` (803, ``u_ring.u_access.access_write_data[12]``)  1,068 to 1,069
+======  ===================================================================  ==============
 
-Both new flip-flops are clocked through clock gates, which ``scan_en``
-enables in shift mode as it enables every gate (section 9).
+The lanes' new flip-flops feed the next scan input through their group's
+buffer.
+
+``repeat`` and the capture register are clocked through clock gates, which
+``scan_en`` enables in shift mode as it enables every gate (section 9), and
+the other new flip-flops by free-running leaves.
+
+``scan_en`` is timed from its port in shift mode (section 9). In release
+1.3's layout the scan enable of ``u_bus.bus_out_data[0]`` hangs on the net of
+the port buffer, near the east edge, and takes ``scan_en`` ahead of that
+flip-flop's clock, missing hold by 59.0 ps at SS and 38.7 ps at FF. Revision
+B moves that pin to the inverter that feeds ``bus_out_data[11]``, whose
+branch of the tree arrives some 60 ps later.
 
 15.9 Patch stage
 ----------------
