@@ -139,18 +139,18 @@ revb-reset-rtl: revb-spare-map revb-sources $(CELL_MODELS) checks/flop_checks.tc
 	@rm -f $(REVB_RESET)/rtl/reset_xcheck.log
 	@tclsh checks/flop_checks.tcl $(REVB_RESET)/rtl_chains.txt checks/unreset_registers.txt rtl \
 	  $(REVB_RESET)/rtl/registers.svh
-	@timeout $(CHECK_TIMEOUT) $(call simulate,reset_xcheck_tb,tb/reset_xcheck_tb.sv $(REVB_RTL), \
-	  $(CELL_MODELS) $(SRAM_MODEL),PIPE_RESET_NOTICE,$(REVB_RESET)/rtl,) > $(REVB_RESET)/rtl/reset_xcheck.log 2>&1; \
+	@timeout $(CHECK_TIMEOUT) $(call simulate,reset_xcheck_tb,$(REVB_BUILD)/tb/reset_xcheck_tb.sv $(REVB_RTL), \
+	  $(CELL_MODELS) $(SRAM_MODEL),,$(REVB_RESET)/rtl,) > $(REVB_RESET)/rtl/reset_xcheck.log 2>&1; \
 	  $(call check_verdict,$(REVB_RESET)/rtl/reset_xcheck.log,RESET XCHECK PASS)
 
-revb-reset-netlist: revb-spare-map $(CELL_MODELS) checks/flop_checks.tcl
+revb-reset-netlist: revb-spare-map revb-sources $(CELL_MODELS) checks/flop_checks.tcl
 	@echo "reset check: $(REVB_NETLIST)"
 	@mkdir -p $(REVB_RESET)/netlist
 	@rm -f $(REVB_RESET)/netlist/reset_xcheck.log
 	@tclsh checks/flop_checks.tcl $(REVB_CHAINS) $(REVB_RESET)/netlist_unreset.txt netlist \
 	  $(REVB_RESET)/netlist/registers.svh
-	@timeout $(CHECK_TIMEOUT) $(call simulate,reset_xcheck_tb,tb/reset_xcheck_tb.sv $(REVB_NETLIST), \
-	  $(CELL_MODELS) $(SRAM_MODEL),NETLIST PIPE_RESET_NOTICE,$(REVB_RESET)/netlist,) > $(REVB_RESET)/netlist/reset_xcheck.log 2>&1; \
+	@timeout $(CHECK_TIMEOUT) $(call simulate,reset_xcheck_tb,$(REVB_BUILD)/tb/reset_xcheck_tb.sv $(REVB_NETLIST), \
+	  $(CELL_MODELS) $(SRAM_MODEL),NETLIST,$(REVB_RESET)/netlist,) > $(REVB_RESET)/netlist/reset_xcheck.log 2>&1; \
 	  $(call check_verdict,$(REVB_RESET)/netlist/reset_xcheck.log,RESET XCHECK PASS)
 
 revb-reset-xcheck: revb-reset-rtl revb-reset-netlist

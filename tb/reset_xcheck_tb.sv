@@ -9,11 +9,6 @@ module reset_xcheck_tb;
   localparam int  PIPES          = 8;
   localparam int  RING_CHAIN     = 15;
   localparam int  RESET_CYCLES   = 3;
-`ifdef PIPE_RESET_NOTICE
-  localparam int  PIPE_RESET_LAG = 1;
-`else
-  localparam int  PIPE_RESET_LAG = 0;
-`endif
   localparam int  IDLE_CYCLES    = 300;
   localparam int  REPORT_LIMIT   = 200;
   localparam real PIPE_PERIOD    = 0.941;
@@ -271,9 +266,7 @@ module reset_xcheck_tb;
 `endif
 
   // A reset port is held low for its minimum of three cycles of its own
-  // clock and released at a falling edge. Where the pipe domain takes its
-  // reset one edge after the notice stage, its outputs are judged one
-  // cycle later.
+  // clock and released at a falling edge.
   task automatic pulse_pipe_reset();
     @(negedge clk_pipe);
     rst_pipe_n = 1'b0;
@@ -330,7 +323,6 @@ module reset_xcheck_tb;
     unknown_pipe_registers();
 `endif
     pulse_pipe_reset();
-    repeat (PIPE_RESET_LAG) @(negedge clk_pipe);
     pipe_watch = 1;
     repeat (2) @(negedge clk_pipe);
     registers_known("after reset", 1, 0);

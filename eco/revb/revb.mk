@@ -15,12 +15,12 @@ REVB_BENCH   := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 # The copies are remade whenever a source or a patch changes content, and
 # replaced only when the result differs, so nothing downstream reruns on
 # a date alone.
-$(REVB_BUILD)/sources.stamp: $(call flow_stamps,$(DESIGN_RTL) tb/tbe_model.sv tb/tbe_pipe.sv tb/tbe_tb.sv \
+$(REVB_BUILD)/sources.stamp: $(call flow_stamps,$(DESIGN_RTL) tb/tbe_model.sv tb/tbe_pipe.sv tb/tbe_tb.sv tb/reset_xcheck_tb.sv \
     $(REVB_PATCHES) $(REVB_DESIGN))
 	@rm -rf $(REVB_BUILD)/next
 	@mkdir -p $(REVB_BUILD)/next/rtl $(REVB_BUILD)/next/tb
 	@cp $(DESIGN_RTL) $(REVB_BUILD)/next/rtl/
-	@cp tb/tbe_model.sv tb/tbe_pipe.sv tb/tbe_tb.sv $(REVB_BUILD)/next/tb/
+	@cp tb/tbe_model.sv tb/tbe_pipe.sv tb/tbe_tb.sv tb/reset_xcheck_tb.sv $(REVB_BUILD)/next/tb/
 	@for patch in $(REVB_PATCHES); do \
 	  patch --quiet --batch --forward --no-backup-if-mismatch -p1 -d $(REVB_BUILD)/next < $$patch \
 	    || { echo "revision B: $$patch does not apply"; exit 1; }; \
