@@ -44,8 +44,9 @@ set_port_budget $ring_clock $shift_budget [get_ports [concat ring_* $ring_scan_p
 set_input_delay {*}$ring_clock -max $shift_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
 
-# Each scan enable and test enable is timed against its own clock's budget
-# of scan_en alone. The other clock's budget is not a crossing bound,
-# because the tester moves scan_en against both shift clocks.
-set_false_path -from [get_clocks clk_pipe] -through [get_ports scan_en] -to [get_clocks clk_ring]
-set_false_path -from [get_clocks clk_ring] -through [get_ports scan_en] -to [get_clocks clk_pipe]
+# The tester moves scan_en against both shift clocks, so its paths are
+# bounded by one shift period from the port, under either clock's budget,
+# in place of the one pipe period that bounds a crossing. Hold is checked
+# against each domain's own clock.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_pipe]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_ring]
