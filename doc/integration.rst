@@ -314,23 +314,29 @@ View            Revision B against release 1.3
 ==============  ============================================================================
 Layout          GDS with the base layers of release 1.3 and new metal and via masks of M1 to
                 M7
-Netlist         netlist of revision B, both new flip-flops on scan chains
+Netlist         netlist of revision B, its eleven new flip-flops on scan chains
 Abstract        block LEF, equal to release 1.3's
 Timing model    Liberty timing model for the func mode at SS, TT and FF, rebuilt from
                 revision B
 Parasitics      SPEF rebuilt from revision B with the raised M1 to M7 capacitance
-Constraints     SDC of the func and shift modes, as in release 1.3
+Constraints     SDC of the func and shift modes, the shift mode timing ``scan_en``
+                from its port
 Pin order       equal to release 1.3's
-Scan chains     revision B's own chain list, in which chains 9 and 11 hold 1,069
-                flip-flops each
+Scan chains     revision B's own chain list, in which chains 5, 9 and 11 hold
+                1,072, 1,073 and 1,069 flip-flops
 ECO note        the masks changed, the spare cells used by tile, the nets added and cut, and
                 the register fields that changed
 ==============  ============================================================================
 
 The port budgets of section 4 are unchanged. Every net outside the fix
-keeps its wiring. The fix moves two spare clock pins from one clock leaf
-to another and changes no other clock net, so the balance of section 5
-holds, and the port-register arrivals are checked again on revision B.
+keeps its wiring. The fix moves eleven spare clock pins from one clock
+leaf to another and changes no other clock net, so the balance of section
+5 holds, and the port-register arrivals are checked again on revision B.
+In scan test, ``scan_en`` may change from the mean clock arrival on, the
+shift mode's early bound, at every scan enable of revision B. In release
+1.3 and the grade it must change at least 60 ps and 40 ps later, because
+a few ``bus_out_data`` scan enables take it straight from the port buffer
+(TBE specification, section 15.8).
 The chip's clock tree is balanced with the insertion delay of revision B's
 timing model. The targets and the sign-off figures are listed below against
 release 1.3.

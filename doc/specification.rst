@@ -443,10 +443,11 @@ budget of every scan port, 40% of the 10 ns shift period, against the mean
 clock arrival of each domain. Setup and hold are checked at every scan enable
 and clock-gate test enable at SS and FF, for its rise before the first shift
 edge and its fall before the capture edge. The functional paths are timed in
-the same mode at the shift period. Each enable is timed against its own
-domain's clock alone, since the tester moves ``scan_en`` against both shift
-clocks, so the pipe clock's budget of ``scan_en`` is a false path to the ring
-domain and the ring clock's to the pipe domain.
+the same mode at the shift period. The tester moves ``scan_en`` against
+both shift clocks, so ``scan_en`` takes the budget against each clock, and
+its paths are bounded by one shift period from the port, ignoring clock
+latency, in place of the one pipe period that bounds a crossing between the
+clocks. Hold is checked against each domain's own clock.
 
 Clock gating uses ``tbe_clock_gate`` around the kit's ``ICGx*`` cells, on every
 register group with a common enable. The gate's test enable is ``scan_en``, and
@@ -1995,13 +1996,15 @@ Finish        DRC and antenna check, database, netlist, parasitics and GDS, fill
 ============  ============================================================================
 
 The stage's own timing, on the sign-off extractor's parasitics with the
-raised M1 to M7 capacitance, is listed below.
+raised M1 to M7 capacitance, is listed below (run revb-2).
 
 ==========================================  ==============================================
 Figure                                      Revision B, patch stage
 ==========================================  ==============================================
-Setup at SS with OCV                        +40.4 ps
-Hold at FF                                  +9.4 ps
+Setup at SS with OCV                        +10.0 ps, lane 5's credit into its occupancy
+Hold at FF                                  +9.5 ps
+Shift mode, setup and hold at SS            +589.2 ps and +19.9 ps
+Shift mode, setup and hold at FF            +776.8 ps and +9.5 ps
 Capture path from ``u_ring.held_data[6]``   152.8 ps, slack 749.4 ps
 Worst slew on a net of the fix              193.5 ps (``revb_repeat_n``) against 227 ps
 DRC and antenna faults                      0 and 0
@@ -2026,10 +2029,11 @@ Nets rerouted                                 --                    the nets of 
                                                                     name
 Masks changed                                 --                    metal and via layers of M1 to M7 alone,
                                                                     listed
-Setup at SS with OCV, raised extraction       +40.6 ps              at least +25 ps
+Setup at SS with OCV, raised extraction       +40.6 ps              at least +25 ps (missed: +10.0 ps in
+                                                                    run revb-2, section 15.9)
 Hold at FF                                    +9.2 ps               at least 0
 Ring-to-pipe bound on the new capture path    --                    met
-Scan chains                                   16                    16, both new flip-flops on them, each
+Scan chains                                   16                    16, every new flip-flop on them, each
                                                                     chain shifting its new length
 Equivalence of the final netlist              to revision A's RTL   to revision B's RTL, and a proof against
                                                                     revision A's RTL ends in a
