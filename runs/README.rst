@@ -59,4 +59,7 @@ signoff-eco-3       d73d63b   sign-off           +40.6      0          +9.2     
 release-4           81ee55d   release sign-off   +40.6      0          +9.2      0         0          22,236    `Release 1.3 <release_4.rst>`_
 revb-1              b433739   patch, --only      +40.3      0          +9.3      0         0          22,236    `Revision B patch <revb_1.rst>`_
 signoff-revb-1      5fe99d0   sign-off, record   +40.3      0          +9.3      0         0          22,236    `Revision B sign-off <signoff_revb_1.rst>`_
+revb-2              6286056   patch, flow        +10.0      0          +9.5      0         0          22,236    `Revision B mends <revb_2.rst>`_
+signoff-revb-2      3b78038   sign-off, partial  +10.0      0          +9.5      0         --         22,236    `Mends sign-off <signoff_revb_2.rst>`_
+signoff-shift-1     3b78038   slack, partial     --         --         -38.7     --        --         --        `Mends sign-off <signoff_revb_2.rst>`_
 ==================  ========  =================  =========  =========  ========  ========  =========  ========  ================================
