@@ -62,4 +62,8 @@ signoff-revb-1      5fe99d0   sign-off, record   +40.3      0          +9.3     
 revb-2              6286056   patch, flow        +10.0      0          +9.5      0         0          22,236    `Revision B mends <revb_2.rst>`_
 signoff-revb-2      3b78038   sign-off, partial  +10.0      0          +9.5      0         --         22,236    `Mends sign-off <signoff_revb_2.rst>`_
 signoff-shift-1     3b78038   slack, partial     --         --         -38.7     --        --         --        `Mends sign-off <signoff_revb_2.rst>`_
+signoff-5           d4747b7   sign-off, record   +60.1      0          +12.4     0         0          22,281    `Whole mends sign-off <signoff_revb_3.rst>`_
+signoff-revb-3      d4747b7   sign-off, record   +10.0      0          +9.5      0         0          22,236    `Whole mends sign-off <signoff_revb_3.rst>`_
+signoff-shift-2     d4747b7   slack, partial     --         --         -38.7     --        --         --        `Whole mends sign-off <signoff_revb_3.rst>`_
+handoff-revb-2      d4747b7   hand-off views     --         --         --        --        --         --        `Whole mends sign-off <signoff_revb_3.rst>`_
 ==================  ========  =================  =========  =========  ========  ========  =========  ========  ================================

@@ -8,15 +8,15 @@ tbe,bench_cycles_per_record_n7,3
 tbe,cell_area_um2,10821.4
 tbe,core_area_um2,41808.2
 tbe,die_area_um2,43628.9
-tbe,excepted_endpoints,280
-tbe,exceptions,10
+tbe,excepted_endpoints,49804
+tbe,exceptions,11
 tbe,hold_slack_ns,0.012426
-tbe,max_delays_ns,0.941
+tbe,max_delays_ns,10.941
 tbe,period_ns,0.941
 tbe,power_mw,88.7938
 tbe,setup_slack_ns,0.060146
 tbe,synth_cells,50067
-tbe,timed_endpoints,70874
+tbe,timed_endpoints,87382
 tbe,wire_length_um,774854
 tbe-eco,bench_commit_latency_cycles,4
 tbe-eco,bench_cycles_per_record,3
@@ -65,13 +65,13 @@ tbe-revb,bench_cycles_per_record_n7,3
 tbe-revb,cell_area_um2,11000.2
 tbe-revb,core_area_um2,41808.2
 tbe-revb,die_area_um2,43628.9
-tbe-revb,excepted_endpoints,284
-tbe-revb,exceptions,10
-tbe-revb,hold_slack_ns,0.009341
-tbe-revb,max_delays_ns,0.941
+tbe-revb,excepted_endpoints,49841
+tbe-revb,exceptions,11
+tbe-revb,hold_slack_ns,0.009487
+tbe-revb,max_delays_ns,10.941
 tbe-revb,period_ns,0.941
-tbe-revb,power_mw,89.7898
-tbe-revb,setup_slack_ns,0.040292
-tbe-revb,synth_cells,50194
-tbe-revb,timed_endpoints,70882
-tbe-revb,wire_length_um,766986
+tbe-revb,power_mw,89.8292
+tbe-revb,setup_slack_ns,0.010022
+tbe-revb,synth_cells,50161
+tbe-revb,timed_endpoints,87437
+tbe-revb,wire_length_um,768151
