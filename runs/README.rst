@@ -14,10 +14,12 @@ Times are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
 specification's uncertainty. Hold is at the fast corner. Area is standard
 cells and SRAMs. A dash marks a figure that the stage does not give. The file
 ``signoff.csv`` holds the main figures written by the
-sign-off command's ``--record``: those of the baseline from ``--only`` runs
-on the layout of run signoff-4, and those of the ECO (name ``tbe-eco``) from
-run signoff-eco-3, after the recovery round, and those of the 1.25 GHz grade
-(name ``tbe-fast``) from run signoff-fast-3. ECO and grade figures are taken
+sign-off command's ``--record``: those of the baseline from run signoff-5,
+those of the ECO (name ``tbe-eco``) from run signoff-eco-3, after the
+recovery round, and those of the 1.25 GHz grade (name ``tbe-fast``) from run
+signoff-fast-3, with the rows of both that the shift constraints change
+(hold slack, exceptions, endpoints) from run signoff-shift-2, and those of
+revision B (name ``tbe-revb``) from run signoff-revb-3. ECO and grade figures are taken
 with the raised M1 to M7 capacitance. The grade's flow figures are the
 flow's own on the router's extraction, and its sign-off figures those of the
 sign-off run.

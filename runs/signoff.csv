@@ -27,15 +27,15 @@ tbe-eco,bench_cycles_per_record_n7,3
 tbe-eco,cell_area_um2,11000.2
 tbe-eco,core_area_um2,41808.2
 tbe-eco,die_area_um2,43628.9
-tbe-eco,excepted_endpoints,280
-tbe-eco,exceptions,10
-tbe-eco,hold_slack_ns,0.009236
-tbe-eco,max_delays_ns,0.941
+tbe-eco,excepted_endpoints,49804
+tbe-eco,exceptions,11
+tbe-eco,hold_slack_ns,-0.059029
+tbe-eco,max_delays_ns,10.941
 tbe-eco,period_ns,0.941
 tbe-eco,power_mw,89.7892
 tbe-eco,setup_slack_ns,0.040554
 tbe-eco,synth_cells,50067
-tbe-eco,timed_endpoints,70874
+tbe-eco,timed_endpoints,87382
 tbe-eco,wire_length_um,766253
 tbe-fast,bench_commit_latency_cycles,4
 tbe-fast,bench_cycles_per_record,3
@@ -46,15 +46,15 @@ tbe-fast,bench_cycles_per_record_n7,3
 tbe-fast,cell_area_um2,11436.3
 tbe-fast,core_area_um2,41808.2
 tbe-fast,die_area_um2,43628.9
-tbe-fast,excepted_endpoints,280
-tbe-fast,exceptions,10
-tbe-fast,hold_slack_ns,0.008818
-tbe-fast,max_delays_ns,0.8
+tbe-fast,excepted_endpoints,53161
+tbe-fast,exceptions,11
+tbe-fast,hold_slack_ns,-0.037137
+tbe-fast,max_delays_ns,10.8
 tbe-fast,period_ns,0.8
 tbe-fast,power_mw,103.282
 tbe-fast,setup_slack_ns,0.011714
 tbe-fast,synth_cells,53570
-tbe-fast,timed_endpoints,73112
+tbe-fast,timed_endpoints,90739
 tbe-fast,wire_length_um,920109
 tbe-revb,bench_commit_latency_cycles,4
 tbe-revb,bench_cycles_per_record,3

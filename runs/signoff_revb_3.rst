@@ -87,9 +87,19 @@ Release 1.3 and the grade (run signoff-shift-2):
                   4 of 52574 endpoints
 
 Both slack misses are the rows of ``signoff/pending``; the same figures as
-run signoff-shift-1. The runs' timing audits (``clocks``, ``sdc``,
-``constrained``, ``exceptions``) had not ended when this record was
-written (section 5).
+run signoff-shift-1. The timing audits passed on both levels:
+
+.. code-block:: text
+
+   tbe-fast  PASS exceptions, clocks, constrained, sdc (12401 s)
+             SIGNOFF PARTIAL tbe-fast (not signed off): 6 passed; open: slack
+   tbe-eco   PASS exceptions, clocks, constrained, sdc (15343 s)
+             SIGNOFF PARTIAL tbe-eco (not signed off): 6 passed; open: slack
+
+Their ``--record`` wrote seven rows of each level, five of them changed, in
+``runs/signoff.csv``: ``hold_slack_ns`` is now the shift-mode miss (-0.059029
+and -0.037137 ns), and the exception and endpoint counts include the bound
+on ``scan_en``.
 
 The one surviving mutant of each whole run is the ring handshake's guard
 of ``runs/mutants.rst`` (``pipe_ack`` stuck at 0 in the logic of
@@ -150,9 +160,9 @@ written at d4747b7 and the note rebuilt from the same inputs at 19044ba.
 5. Not done
 ===========
 
-- The timing audits of run signoff-shift-2 on release 1.3 and the grade,
-  at the time of this record; their verdict can be at best OPEN, since the
-  slack misses stand in ``signoff/pending``.
+- The checks of release 1.3 and the grade that do not read the shift
+  constraints were not run again; their whole runs can be at best
+  ``SIGNOFF OPEN``, since the slack misses stand in ``signoff/pending``.
 - Releases 1.0 and 1.1 were not timed with the new shift constraints.
 - A release run (release 1.4) from a clean checkout with the release bars;
   those bars fail while ``signoff/pending`` holds rows.
