@@ -261,7 +261,7 @@ proc check_raw_side {net_name stray} {
   }
 }
 
-proc credit_lane {lane group clock_from} {
+proc credit_lane {lane group clock_from {near {}}} {
   set cell [dict create flop spare_${group}_flop buf spare_${group}_buf \
     acknowledged spare_${group}_nor0 used spare_${group}_inv0 remaining spare_${group}_nor1 \
     middle spare_${group}_nand0 low spare_${group}_oai reset spare_${group}_inv1 next spare_${group}_aoi]
@@ -296,22 +296,59 @@ proc credit_lane {lane group clock_from} {
 
   set prefix revb_lane${lane}
   set older [dict get $cell flop]
-  attach $older CLK [net_on $clock_from CLK]
+  if {[$::block findInst $clock_from] ne "NULL"} {
+    attach $older CLK [net_on $clock_from CLK]
+  } else {
+    attach $older CLK [[net_of $clock_from] getName]
+  }
   attach $older QN ${prefix}_older_n
 
   # The flip-flop's QN drives the acknowledgement alone; the stray AND3
   # and the next scan input hang on the group's buffer.
   attach [dict get $cell buf] A ${prefix}_older_n
   attach [dict get $cell buf] Y ${prefix}_older_n_far
+  # The flip-flop follows count[0] in its chain, whose QN already runs to
+  # the group, so no other register's output gains wire to the group.
+  set successors {}
+  foreach iterm [[net_of [net_on $count0 QN]] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend successors [[$iterm getInst] getName]
+    }
+  }
+  if {[llength $successors] != 1} {
+    error "lane $lane: count\[0\] drives [llength $successors] scan inputs, not one"
+  }
   attach $older SE [net_on $count0 SE]
-  attach $older SI [net_on $count0 SI]
-  attach $count0 SI ${prefix}_older_n_far
+  attach $older SI [net_on $count0 QN]
+  attach [lindex $successors 0] SI ${prefix}_older_n_far
 
-  attach [dict get $cell acknowledged] A $credit_n
-  attach [dict get $cell acknowledged] B ${prefix}_older_n
-  attach [dict get $cell acknowledged] Y ${prefix}_acknowledged
-  attach [dict get $cell used] A ${prefix}_acknowledged
-  attach [dict get $cell used] Y ${prefix}_credit_used_n
+  if {![llength $near]} {
+    attach [dict get $cell acknowledged] A $credit_n
+    attach [dict get $cell acknowledged] B ${prefix}_older_n
+    attach [dict get $cell acknowledged] Y ${prefix}_acknowledged
+    attach [dict get $cell used] A ${prefix}_acknowledged
+    attach [dict get $cell used] Y ${prefix}_credit_used_n
+  } else {
+    # The credit's own NOR2 and inverter sit in the near group, and the
+    # group's NOR2 makes the count logic's acknowledgement from the raw
+    # credit side, so the credit's QN carries no wire to the group.
+    lassign $near near_nor near_inv
+    attach [dict get $cell used] A $credit
+    attach [dict get $cell used] Y ${prefix}_credit_n_far
+    attach [dict get $cell acknowledged] A ${prefix}_credit_n_far
+    attach [dict get $cell acknowledged] B ${prefix}_older_n
+    attach [dict get $cell acknowledged] Y ${prefix}_acknowledged
+    attach $near_nor A $credit_n
+    attach $near_nor B ${prefix}_older_n
+    attach $near_nor Y ${prefix}_acknowledged_near
+    # A NAND2 with both inputs joined serves as the inverter where it lies
+    # nearer than the group's free inverter.
+    attach $near_inv A ${prefix}_acknowledged_near
+    if {[regexp {^NAND2} [[[instance $near_inv] getMaster] getName]]} {
+      attach $near_inv B ${prefix}_acknowledged_near
+    }
+    attach $near_inv Y ${prefix}_credit_used_n
+  }
 
   attach [dict get $cell remaining] A [lindex $count_n 0]
   attach [dict get $cell remaining] B ${prefix}_acknowledged
@@ -344,15 +381,24 @@ proc credit_lane {lane group clock_from} {
 # of the register nearest to it, which adds the least wire to a leaf. On
 # the count's own leaf, 14 um away, lane 5's port register of
 # pipe5_egress_version fell 25.2 ps behind the mean clock arrival at SS.
-#           lane group clock from
+# Lane 5's flip-flop launches the worst credit path, into the tracker
+# registers under clknet_leaf_38: it takes that branch net itself, so the
+# path shares the capture's clock path up to the branch (51 ps of
+# reconvergence credit at SS instead of 17) and launches 24 ps earlier.
+#
+# Where another group lies nearer to both the credit flip-flop and the
+# logic pin than the lane's own group, the credit's NOR2 and inverter are
+# taken from it (near cells), which shortens the credit path by the wire
+# to the own group and back: lanes 1, 3, 5 and 7.
+#           lane group clock from                                          near cells
 credit_lane 0    2_5   {u_lane0.u_buffer.write_index[1]$_SDFFE_PP0P_}
-credit_lane 1    4_4   {u_lane1.u_tracker.retired_count[5]$_SDFF_PP0_}
+credit_lane 1    4_4   {u_lane1.u_tracker.retired_count[5]$_SDFF_PP0_}     {spare_4_5_nor1 spare_4_5_inv0}
 credit_lane 2    6_5   {u_lane2.u_tracker.stray_egress_event$_SDFF_PP0_}
-credit_lane 3    8_5   {u_lane3.u_link.order_pop[2]$_SDFFE_PP0P_}
+credit_lane 3    8_5   {u_lane3.u_link.order_pop[2]$_SDFFE_PP0P_}          {spare_9_5_nor0 spare_9_5_inv1}
 credit_lane 4    3_2   {u_lane4.u_link.retire_order[6]$_SDFFE_PP0P_}
-credit_lane 5    5_2   {u_lane5.u_buffer.read_index[1]$_SDFFE_PP0P_}
+credit_lane 5    5_2   clknet_leaf_38_clk_pipe_port13668                   {spare_5_3_nor1 spare_5_3_nand1}
 credit_lane 6    7_2   {u_lane6.u_buffer.read_index[0]$_SDFFE_PP0P_}
-credit_lane 7    9_3   {u_lane7.write_open$_SDFF_PP0_}
+credit_lane 7    9_3   {u_lane7.write_open$_SDFF_PP0_}                     {spare_9_2_nor1 spare_9_2_inv1}
 
 # ==================================================================
 # Pipe reset notice
@@ -384,6 +430,18 @@ attach spare_2_3_nor0 A revb_ready_next_n
 attach spare_2_3_nor0 B revb_reset_notice
 attach spare_2_3_nor0 Y revb_ready_next
 attach $ready D revb_ready_next
+
+# ==================================================================
+# Port register of lane 5's credit
+# ==================================================================
+
+# u_lane5.credit_q, a port register, came last of the pipe inputs, 20.7 ps
+# behind the mean clock arrival at SS, and lane 5's older_outstanding on
+# the branch above its leaf puts it over 25 ps. It moves to the free-running
+# leaf of its neighbour u_lane5.u_link.retire_order[3], 4 um away, which
+# lies some 9 ps ahead of the mean. The leaf is on the other main branch,
+# so the credit path gains in launch what it loses in reconvergence credit.
+attach {u_lane5.credit_q$_SDFF_PP0_} CLK [net_on {u_lane5.u_link.retire_order[3]$_SDFFE_PP0P_} CLK]
 
 # ==================================================================
 # Scan enable hold

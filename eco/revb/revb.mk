@@ -90,9 +90,21 @@ $(REVB_BUILD)/reports/timing_%.txt: flow/final_timing.tcl $(REVB_BUILD)/tbe_revb
 revb-timing: $(REVB_BUILD)/reports/timing_slow.txt $(REVB_BUILD)/reports/timing_fast.txt
 	@grep -h '^timing' $^
 
+# Setup of every lane's credit paths and the worst slew on a fix net, for
+# the run record
+$(REVB_BUILD)/reports/credit_paths.txt: eco/revb/credit_paths.tcl eco/revb/spare_map.txt $(REVB_BUILD)/tbe_revb.spef \
+    $(REVB_BUILD)/revb_final.odb
+	$(FLOW_ENV) TIMING_DB=$(REVB_BUILD)/revb_final.odb TIMING_SPEF=$(REVB_BUILD)/tbe_revb.spef \
+	  SPARE_MAP=eco/revb/spare_map.txt FIX_NETS=$(REVB_BUILD)/fix_nets.txt \
+	  $(PNR) eco/revb/credit_paths.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	@mv -f $@.log $@
+
+revb-credit-paths: $(REVB_BUILD)/reports/credit_paths.txt
+	@grep -h '^credit paths' $<
+
 revb: $(REVB_BUILD)/tbe_revb.gds $(REVB_BUILD)/revb_final.netlist.v
 
-.PHONY: revb-timing revb
+.PHONY: revb-timing revb-credit-paths revb
 
 # ==================================================================
 # Hand-off views
