@@ -329,12 +329,14 @@ simulations of the RTL. The findings are listed below.
 =====  ========================================  ========  ========================================  ====================================
 ID     Failing case                              Severity  Fix, or reason for none                   Covered by
 =====  ========================================  ========  ========================================  ====================================
-Q6     Setup at SS falls to +10.0 ps against     serious   None in this layout. The credit passes    sign-off slack of ``tbe-revb``
-       revision B's own target of +25 ps. Lane             two spare gates, one group per lane, and
-       5's credit flip-flop reaches its group              moving both onto the group beside the
-       some 20 um away and back, into the                  credit flip-flop gave -73 ps, since that
-       tracker's occupancy logic.                          group lacks the other cells. The miss is
-                                                           listed (section 15.10).
+Q6     Setup at SS falls to +10.0 ps against     serious   In lanes 1, 3, 5 and 7 the credit's two   sign-off slack of ``tbe-revb``,
+       revision B's own target of +25 ps. Lane             gates come from the group beside the      ``make revb-credit-paths``
+       5's credit flip-flop reaches its group              credit flip-flop and its logic pin, lane
+       some 20 um away and back, into the                  5's ``older_outstanding`` launches on
+       tracker's occupancy logic.                          its capture registers' branch, and lane
+                                                           5's credit flip-flop moves to a leaf
+                                                           near the mean: +33.2 ps at SS (section
+                                                           15.5, run revb-3).
 Q7     With the minimum three-cycle reset, a     serious   Revision B needs ``rst_pipe_n`` low for   ``pipe_reset`` run, with pulses of 3,
        write or marker launched at the third               at least four cycles, so that the fourth  4 and 5 cycles in every phase
        edge after the fall reaches the pipe                edge comes before the rise (TBE ports

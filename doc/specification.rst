@@ -1813,16 +1813,26 @@ armed flip-flop, lane N   The next state is reset_n and (arm or hold), with an A
                           eight lanes through a tree of six spare ``BUFx2`` cells in two levels, near
                           the ``INJECT`` register and then west, east and south.
 credit of lane N          One whole group near the lane's count. ``older_outstanding`` is the group's
-                          flip-flop, clocked from the free-running leaf of its nearest register. A
-                          NOR2 of the credit flip-flop's QN and older_n gives the acknowledgement,
-                          and an inverter of it replaces the credit's QN on every logic pin, one or
-                          two pins of the remapped cones. The next state is an AOI22 of (count_n[3]
-                          and low) or reset, where low is an OAI22, wired as a NOR2, of a NAND2 of
-                          count_n[1] and count_n[2] and a NOR2 of count_n[0] and the
-                          acknowledgement, and reset an inverter of the stray AND3's reset_n. The
-                          stray AND3 takes older_n through the group's buffer in place of idle, and
-                          keeps its inverted credit, which is now the true credit alone. The credit's
-                          QN keeps its scan input and hold buffer.
+                          flip-flop, clocked from the free-running leaf of its nearest register; lane
+                          5's from ``clknet_leaf_38_clk_pipe_port13668``, the branch net above the
+                          leaves of the tracker registers that its path reaches. A NOR2 of the
+                          credit flip-flop's QN and older_n gives the acknowledgement, and an
+                          inverter of it replaces the credit's QN on every logic pin, one or two pins
+                          of the remapped cones. In lanes 1, 3, 5 and 7 that NOR2 and inverter (for
+                          lane 5 a NAND2 with joined inputs) come from the group beside the credit
+                          flip-flop and its logic pin, and the own group's NOR2 makes the
+                          acknowledgement for the count logic from its inverter of the stray AND3's
+                          true credit. The next state is an AOI22 of (count_n[3] and low) or reset,
+                          where low is an OAI22, wired as a NOR2, of a NAND2 of count_n[1] and
+                          count_n[2] and a NOR2 of count_n[0] and the acknowledgement, and reset an
+                          inverter of the stray AND3's reset_n. The stray AND3 takes older_n through
+                          the group's buffer in place of idle, and keeps its inverted credit, which
+                          is now the true credit alone. The credit's QN keeps its scan input and
+                          hold buffer.
+port register of lane 5   ``u_lane5.credit_q``'s clock pin moves from ``clknet_leaf_131`` to the
+                          free-running leaf of ``u_lane5.u_link.retire_order[3]``, 4 um away, which
+                          brings it from the last of the pipe input registers to some 9 ps ahead of
+                          the mean clock arrival.
 pipe reset notice         ``spare_2_3_flop`` between the two stages of ``u_reset_pipe``, on the
                           second stage's leaf. Its D is the second stage's old D, the first stage's
                           QN after its hold buffer, so it holds the notice, and an inverter of its QN
@@ -1839,7 +1849,14 @@ The acknowledgement path of each lane runs into the tracker's occupancy and
 lane-full logic, which is among the block's longest paths. The register
 ``older_outstanding`` keeps every count bit and ``pipe_wr_valid``, which lies
 at the port up to 26 um from the count, off that path, so the credit passes
-only two spare gates to reach it.
+only two spare gates to reach it. Where a group lies nearer to both the
+credit flip-flop and its logic pin than the lane's own group (lanes 1, 3, 5
+and 7), those two gates are taken from it, and the credit's QN carries no
+wire to the own group. Lane 5's ``older_outstanding`` launches on the
+branch of its capture registers, which gives its path the reconvergence
+credit of that branch, and ``u_lane5.credit_q``, a port register, moves to a
+leaf near the mean clock arrival, since the branch's added load put it over
+the 25 ps bound of the own checks (section 15.11).
 
 The select nets of the ``INJECT`` read and of ``ID`` were found in release
 1.3's netlist by simulating candidate nets against the decode that each
@@ -1859,8 +1876,8 @@ involved are nets of the fix.
 15.6 Spare cells, nets and masks
 --------------------------------
 
-The fix uses 112 spare cells in 21 groups, which are listed below by tile.
-The other 93 groups stay complete on their tie nets.
+The fix uses 120 spare cells in 22 groups, which are listed below by tile.
+The other 92 groups stay complete on their tie nets.
 
 ======  ==================================  ====================================================
 Tile    Cells used                          Function
@@ -1872,12 +1889,15 @@ Tile    Cells used                          Function
 7,5     buf                                 buffer of ``repeat``, east trunk
 5,4     buf                                 buffer of ``repeat``, south trunk
 3,5     buf, inv0, nand0, oai               buffer of ``repeat``, west, and lane 1
-9,5     buf, inv0, oai                      buffer of ``repeat``, east, and lane 3
-5,3     buf, inv0, nand0, oai               buffer of ``repeat``, south, and lane 5
+9,5     buf, inv0, oai, nor0, inv1          buffer of ``repeat``, east, and lane 3; credit of
+                                            lane 3 beside its flip-flop
+5,3     buf, inv0, nand0, oai, nor1, nand1  buffer of ``repeat``, south, and lane 5; credit of
+                                            lane 5 beside its flip-flop
 2,4     inv0, nand0, oai                    lane 0
 3,3     inv0, oai                           lane 4
 6,2     inv0, nand0, oai                    lane 6
-9,2     inv0, nand0, oai                    lane 7
+9,2     inv0, nand0, oai, nor1, inv1        lane 7; credit of lane 7 beside its flip-flop
+4,5     nor1, inv0                          credit of lane 1 beside its flip-flop
 2,5     all but nand1                       credit of lane 0
 4,4     all but nand1                       credit of lane 1
 6,5     all but nand1                       credit of lane 2
@@ -1889,24 +1909,26 @@ Tile    Cells used                          Function
 2,3     flop, inv0, inv1, nor0              pipe reset notice and ``wr_ready``
 ======  ==================================  ====================================================
 
-The fix has 262 nets, which are listed below by kind and written by the
+The fix has 271 nets, which are listed below by kind and written by the
 patch stage to ``build/revb/fix_nets.txt``. Sign-off's ``frozen`` check must
 find these nets rerouted and no other.
 
 ==============  ======  ========================================================================
 Kind            Nets    Change
 ==============  ======  ========================================================================
-new             112     added, named ``revb_*``
-tie nets        21      ``spare_<column>_<row>_low`` of the 21 groups, the pins of the used
+new             120     added, named ``revb_*``
+tie nets        22      ``spare_<column>_<row>_low`` of the 22 groups, the pins of the used
                         cells cut off
-clock leaves    21      leaves that lose a spare flip-flop's clock pin or gain one, 11 spare
-                        flip-flops having moved
-scan            22      scan hops that end at a new flip-flop or leave from one, and scan
+clock nets      23      leaves that lose a spare flip-flop's clock pin or gain one, 11 spare
+                        flip-flops having moved, the branch net that clocks lane 5's
+                        ``older_outstanding``, and the two leaves of ``u_lane5.credit_q``
+scan            16      scan hops that end at a new flip-flop or leave from one, and scan
                         enable nets that gain a pin or, for ``bus_out_data[0]``, lose one
-cut inputs      30      existing nets that leave a gate or register pin, such as each lane's
-                        credit QN on its logic pins, each lane's idle net on the stray AND3,
-                        the second synchronizer stage's D and ``wr_ready``'s D
-tapped          56      existing nets that gain a spare input only, such as the count QN
+cut inputs      36      existing nets that leave a gate or register pin, such as each lane's
+                        credit QN on its logic pins, each lane's ``count[0]`` QN, whose chain
+                        successor moves behind the new flip-flop, each lane's idle net on the
+                        stray AND3, the second synchronizer stage's D and ``wr_ready``'s D
+tapped          54      existing nets that gain a spare input only, such as the count QN
                         nets, the credit's inverted copy and reset_n of each lane
 ==============  ======  ========================================================================
 
@@ -1915,8 +1937,8 @@ that of revision B. Only the metal layers M1 to M7 and the via layers V1 to
 V6 between them may differ, and V0, V7, M8, V8, M9 and every base layer
 must be equal. On revision B's layout the metal layers M2 to M7 and the
 via layers V1 to V6 differ, every other layer and all 194,919 cell
-references are equal, and M1 reads equal because its 41 new shapes merge
-into existing M1 shapes.
+references are equal, and M1 reads equal because its new shapes merge into
+existing M1 shapes.
 
 15.7 Ring-to-pipe crossing
 --------------------------
@@ -1931,16 +1953,21 @@ instance name, with that crossing's reason. The ring node holds
 only on the capture gate's clock, whose enable ``start`` follows the
 synchronized request. Its path is bounded, as every ring-to-pipe path is,
 by the crossing's maximum delay of one pipe period, 941 ps (section 7.4).
-The path takes 152.8 ps and meets the bound with 749.4 ps of slack.
+The path takes 153.8 ps and meets the bound with 748.0 ps of slack (run
+revb-3).
 
 15.8 Scan
 ---------
 
 Every new flip-flop is stitched into a scan chain in metal, so scan stays
-full and the block keeps 16 chains. Each is inserted just ahead of a
-neighbour on the same clock, ``repeat`` and the capture register on the
-neighbour's own leaf. It takes that neighbour's scan input and
-scan enable, and the neighbour's SI moves to its QN. The kit's scan
+full and the block keeps 16 chains. ``repeat``, the capture register and
+the notice register are each inserted just ahead of a neighbour on the same
+clock, ``repeat`` and the capture register on the neighbour's own leaf: each
+takes that neighbour's scan input and scan enable, and the neighbour's SI
+moves to its QN. Each lane's ``older_outstanding`` is inserted just after
+its ``count[0]``, whose QN already runs to the group: it takes that QN as
+its scan input and ``count[0]``'s scan enable, and ``count[0]``'s old
+successor takes the group's buffered older_n. The kit's scan
 flip-flop has only QN, so the insertion inverts every later stage of the
 chain. Revision B therefore writes its own chain file from the patched DEF,
 with the inversion of each hop recomputed, and every chain must shift its
@@ -1948,17 +1975,18 @@ new length. The chains that change are listed below, with each new
 flip-flop, the register it is inserted ahead of, and its position.
 
 ======  ===================================================================  ==============
-Chain   Flip-flops inserted (position, ahead of)                             Length
+Chain   Flip-flops inserted (position, after or ahead of)                    Length
 ======  ===================================================================  ==============
-5       ``spare_5_2_flop`` (285, lane 5's ``outstanding[0]``),               1,068 to 1,072
-        ``spare_3_2_flop`` (437, lane 4's), ``spare_2_3_flop`` (534,
-        ``u_reset_pipe.reset``), ``spare_7_2_flop`` (797, lane 6's),
-        ``spare_9_3_flop`` (940, lane 7's)
-9       ``spare_6_5_flop`` (208, lane 2's ``outstanding[0]``),               1,068 to 1,073
-        ``spare_5_5_flop`` (222, ``u_status.inject_lane[2]``),
-        ``spare_2_5_flop`` (639, lane 0's), ``spare_4_4_flop`` (736,
-        lane 1's), ``spare_8_5_flop`` (988, lane 3's)
-11      ``spare_5_6_flop`` (803, ``u_ring.u_access.access_write_data[12]``)  1,068 to 1,069
+5       ``spare_5_2_flop`` (286, after lane 5's ``outstanding[0]``),         1,068 to 1,072
+        ``spare_3_2_flop`` (438, after lane 4's), ``spare_2_3_flop`` (534,
+        ahead of ``u_reset_pipe.reset``), ``spare_7_2_flop`` (798, after
+        lane 6's), ``spare_9_3_flop`` (941, after lane 7's)
+9       ``spare_6_5_flop`` (209, after lane 2's ``outstanding[0]``),         1,068 to 1,073
+        ``spare_5_5_flop`` (222, ahead of ``u_status.inject_lane[2]``),
+        ``spare_2_5_flop`` (640, after lane 0's), ``spare_4_4_flop`` (737,
+        after lane 1's), ``spare_8_5_flop`` (989, after lane 3's)
+11      ``spare_5_6_flop`` (803, ahead of                                    1,068 to 1,069
+        ``u_ring.u_access.access_write_data[12]``)
 ======  ===================================================================  ==============
 
 The lanes' new flip-flops feed the next scan input through their group's
@@ -1996,17 +2024,17 @@ Finish        DRC and antenna check, database, netlist, parasitics and GDS, fill
 ============  ============================================================================
 
 The stage's own timing, on the sign-off extractor's parasitics with the
-raised M1 to M7 capacitance, is listed below (run revb-2).
+raised M1 to M7 capacitance, is listed below (run revb-3, build 10).
 
 ==========================================  ==============================================
 Figure                                      Revision B, patch stage
 ==========================================  ==============================================
-Setup at SS with OCV                        +10.0 ps, lane 5's credit into its occupancy
+Setup at SS with OCV                        +33.2 ps, lane 5's count into its occupancy
 Hold at FF                                  +9.5 ps
-Shift mode, setup and hold at SS            +589.2 ps and +19.9 ps
+Shift mode, setup and hold at SS            +589.1 ps and +19.8 ps
 Shift mode, setup and hold at FF            +776.8 ps and +9.5 ps
-Capture path from ``u_ring.held_data[6]``   152.8 ps, slack 749.4 ps
-Worst slew on a net of the fix              193.5 ps (``revb_repeat_n``) against 227 ps
+Capture path from ``u_ring.held_data[6]``   153.8 ps, slack 748.0 ps
+Worst slew on a net of the fix              202.7 ps (``_047839_``) against 227 ps
 DRC and antenna faults                      0 and 0
 ==========================================  ==============================================
 
@@ -2029,8 +2057,7 @@ Nets rerouted                                 --                    the nets of 
                                                                     name
 Masks changed                                 --                    metal and via layers of M1 to M7 alone,
                                                                     listed
-Setup at SS with OCV, raised extraction       +40.6 ps              at least +25 ps (missed: +10.0 ps in
-                                                                    run revb-2, section 15.9)
+Setup at SS with OCV, raised extraction       +40.6 ps              at least +25 ps
 Hold at FF                                    +9.2 ps               at least 0
 Ring-to-pipe bound on the new capture path    --                    met
 Scan chains                                   16                    16, every new flip-flop on them, each

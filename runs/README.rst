@@ -68,4 +68,5 @@ signoff-5           d4747b7   sign-off, record   +60.1      0          +12.4    
 signoff-revb-3      d4747b7   sign-off, record   +10.0      0          +9.5      0         0          22,236    `Whole mends sign-off <signoff_revb_3.rst>`_
 signoff-shift-2     d4747b7   slack, partial     --         --         -38.7     --        --         --        `Whole mends sign-off <signoff_revb_3.rst>`_
 handoff-revb-2      d4747b7   hand-off views     --         --         --        --        --         --        `Whole mends sign-off <signoff_revb_3.rst>`_
+revb-3              f26b7cc   patch, flow        +33.2      0          +9.5      0         0          22,236    `Revision B credit paths <revb_3.rst>`_
 ==================  ========  =================  =========  =========  ========  ========  =========  ========  ================================
