@@ -19,7 +19,7 @@ those of the ECO (name ``tbe-eco``) from run signoff-eco-3, after the
 recovery round, and those of the 1.25 GHz grade (name ``tbe-fast``) from run
 signoff-fast-3, with the rows of both that the shift constraints change
 (hold slack, exceptions, endpoints) from run signoff-shift-2, and those of
-revision B (name ``tbe-revb``) from run signoff-revb-3. ECO and grade figures are taken
+revision B (name ``tbe-revb``) from run signoff-revb-4. ECO and grade figures are taken
 with the raised M1 to M7 capacitance. The grade's flow figures are the
 flow's own on the router's extraction, and its sign-off figures those of the
 sign-off run.
@@ -69,4 +69,6 @@ signoff-revb-3      d4747b7   sign-off, record   +10.0      0          +9.5     
 signoff-shift-2     d4747b7   slack, partial     --         --         -38.7     --        --         --        `Whole mends sign-off <signoff_revb_3.rst>`_
 handoff-revb-2      d4747b7   hand-off views     --         --         --        --        --         --        `Whole mends sign-off <signoff_revb_3.rst>`_
 revb-3              f26b7cc   patch, flow        +33.2      0          +9.5      0         0          22,236    `Revision B credit paths <revb_3.rst>`_
+signoff-revb-4      f26b7cc   sign-off, record   +33.1      0          +9.5      0         0          22,236    `Credit paths sign-off <signoff_revb_4.rst>`_
+handoff-revb-3      f26b7cc   hand-off views     --         --         --        --        --         --        `Credit paths sign-off <signoff_revb_4.rst>`_
 ==================  ========  =================  =========  =========  ========  ========  =========  ========  ================================

@@ -67,11 +67,11 @@ tbe-revb,core_area_um2,41808.2
 tbe-revb,die_area_um2,43628.9
 tbe-revb,excepted_endpoints,49841
 tbe-revb,exceptions,11
-tbe-revb,hold_slack_ns,0.009487
+tbe-revb,hold_slack_ns,0.009467
 tbe-revb,max_delays_ns,10.941
 tbe-revb,period_ns,0.941
-tbe-revb,power_mw,89.8292
-tbe-revb,setup_slack_ns,0.010022
+tbe-revb,power_mw,89.8337
+tbe-revb,setup_slack_ns,0.033108
 tbe-revb,synth_cells,50161
 tbe-revb,timed_endpoints,87437
-tbe-revb,wire_length_um,768151
+tbe-revb,wire_length_um,768154
