@@ -200,8 +200,12 @@ active. The version is 0 after reset, so the first marker carries 1 and the
 versions alternate. At most one marker is outstanding on each pipe.
 
 The pipe reports each marker once at egress with ``pipeN_egress_valid`` and the
-marker's version. A report with no marker outstanding, or with the other
-version, is dropped and counted in the pipe's ``STRAY`` register.
+marker's version. A marker is launched at edge j when ``pipeN_marker_valid`` is
+high from edge j to edge j + 1. A report sampled at edge k reports a marker
+launched at edge k - 1 or earlier, as for credits (section 4.1), so a report
+sampled at the marker's own launch edge finds no marker outstanding. A report
+with no marker outstanding, or with the other version, is dropped and counted
+in the pipe's ``STRAY`` register.
 
 4.4 Commit latency
 ------------------
